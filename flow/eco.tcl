@@ -53,6 +53,7 @@ proc read_check {round mode corner} {
     hold {^failing hold endpoints +(\d+)}
     ports {^failing hold output ports +(\d+)}
     electrical {^electrical violations +(\d+)}
+    open {^open nets in the extraction +(\d+)}
     runtime {^runtime (\d+) s}
   } {
     if {![regexp -line $pattern $text -> value]} { error "no $key in $path" }
@@ -303,6 +304,16 @@ if {$step eq "repair"} {
   foreach name [dict keys $before] {
     if {[$block findInst $name] eq "NULL"} { incr removed }
   }
+  # The nets with the clock_trunk rule are routed again from their guides in every round. On r07 the
+  # router kept their wires through the first ECO round but left 19 of them open at one pin without a
+  # marker, and stopped on another in the second round (DRT-0206); routed afresh, as in the route
+  # stage, they connect.
+  set rule_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+    incr rule_nets
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -314,7 +325,7 @@ if {$step eq "repair"} {
   global_connect
 
   set report [open $build/reports/${output}_changes.txt w]
-  puts $report "[llength $changed] cells added or resized, [dict size $touched] nets unrouted for the router"
+  puts $report "[llength $changed] cells added or resized, [dict size $touched] nets unrouted for the router ($rule_nets with the clock_trunk rule)"
   puts $report "repairs: [expr {[llength $repairs] ? [join $repairs {, }] : {none}}]"
   puts $report "$delay_cells delay cells ($delay_cell) where repair_timing -hold left a miss in the session or in the check, $removed cells removed"
   puts $report "legalized [expr {$legalized ? {with unchanged cells locked} : {with every cell free}}]"
@@ -396,6 +407,22 @@ if {$step eq "check"} {
   set ::clock_tree_built 1
   open_corner [database $round] $mode $corner
   read_spef $build/eco_round${round}_$corner.spef
+  # CONNECTIVITY
+  # A net whose extracted network does not reach every pin is open in the layout, whatever the router
+  # reported: r07's 19 open clock nets showed here as partially annotated drivers.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "no partially unannotated driver count in report_parasitic_annotation"
+  }
+  set open_nets {}
+  if {$partial} {
+    regexp {Found \d+ partially unannotated drivers\.\n(.*)$} $annotation -> listed
+    foreach line [split $listed \n] {
+      if {[regexp {^ (\S+)$} $line -> driver]} { lappend open_nets $driver }
+    }
+  }
   source [file join $flow_dir slack.tcl]
   set path $build/reports/eco_round${round}_${mode}_$corner.txt
   write_slack_report $path "round $round, [database $round].odb, $mode mode, $corner corner, extracted wires"
@@ -438,7 +465,13 @@ if {$step eq "check"} {
   puts $report "failing hold endpoints       [llength $failing]"
   puts $report "failing hold output ports    [llength $ports]"
   puts $report "electrical violations        [expr {$slew + $capacitance}] (max slew $slew, max capacitance $capacitance)"
+  puts $report "open nets in the extraction  $partial"
   puts $report [runtime]
+  if {[llength $open_nets]} {
+    puts $report ""
+    puts $report "drivers whose extracted net misses a pin"
+    foreach driver $open_nets { puts $report "  $driver" }
+  }
   foreach {title items} [list "hold failing endpoints" $failing "hold failing output ports" $ports] {
     if {![llength $items]} continue
     puts $report ""
@@ -457,17 +490,19 @@ if {$step eq "check"} {
 proc check_rows {round} {
   set rows {}
   set failing 0
-  lappend rows [format "%-6s %-6s %10s %8s %10s %8s %10s %10s" mode corner setup_ns failing hold_ns failing port_hold electrical]
+  set open 0
+  lappend rows [format "%-6s %-6s %10s %8s %10s %8s %10s %10s %5s" mode corner setup_ns failing hold_ns failing port_hold electrical open]
   foreach mode {func shift} {
     foreach corner {slow fast} {
       set figures [read_check $round $mode $corner]
-      lappend rows [format "%-6s %-6s %10s %8d %10s %8d %10d %10d" $mode $corner [dict get $figures setup_wns] \
+      lappend rows [format "%-6s %-6s %10s %8d %10s %8d %10d %10d %5d" $mode $corner [dict get $figures setup_wns] \
         [dict get $figures setup] [dict get $figures hold_wns] [dict get $figures hold] [dict get $figures ports] \
-        [dict get $figures electrical]]
+        [dict get $figures electrical] [dict get $figures open]]
       incr failing [dict get $figures hold]
+      set open [expr {max($open, [dict get $figures open])}]
     }
   }
-  return [list $rows $failing]
+  return [list $rows $failing $open]
 }
 
 if {$step eq "record"} {
@@ -555,7 +590,7 @@ if {$step eq "finish"} {
   file copy -force $build/[database $last].odb $build/eco.odb
   file mtime $build/eco.odb [clock seconds]
 
-  lassign [check_rows $last] rows failing
+  lassign [check_rows $last] rows failing open
   if {!$failing} {
     lappend lines "eco.odb is [database $last].odb: extracted hold met in both modes at both corners"
   } else {
@@ -569,8 +604,12 @@ if {$step eq "finish"} {
       }
     }
   }
+  if {$open} {
+    lappend lines "eco.odb is open: $open nets of [database $last].odb miss a pin in its extraction"
+  }
   set out [open $build/reports/eco.txt w]
   puts $out [join $lines \n]
   close $out
+  if {$open} { error "$open nets of [database $last].odb are open in its extraction (reports/eco.txt)" }
   exit
 }
