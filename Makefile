@@ -21,7 +21,7 @@ all: place
 # through placement, with the early sign-off on the placed database and the
 # floorplan check. Each project check also runs once on its kept bad input.
 ci: ci-function model-test fourstate fourstate-case ci-flow ci-early ci-floorplan check-floorplan-bad \
-  hold-report-case utilization-case check-topmetal2-case clock-report-case ci-netlist
+  hold-report-case utilization-case check-topmetal2-case clock-report-case views-agreement-case ci-netlist
 
 ci-function:
 	signoff run signoff/evb.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-function

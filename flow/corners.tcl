@@ -1,4 +1,5 @@
 set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+set typ_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]
 
 # One mode at one corner, as the reports and sign-off see it.
 proc open_corner {name mode corner} {

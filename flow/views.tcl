@@ -4,10 +4,15 @@ source [file join $flow_dir extraction.tcl]
 set view [setting VIEW abstract]
 set mode [setting MODE func]
 set corner [setting CORNER slow]
-if {$view ni {abstract spef model sdc readback}} { error "no view step $view" }
-if {$mode ni {func shift} || $corner ni {slow fast}} { error "no mode $mode or corner $corner" }
+if {$view ni {abstract spef model sdc readback ports}} { error "no view step $view" }
+if {$mode ni {func shift} || $corner ni {slow typ fast}} { error "no mode $mode or corner $corner" }
+set corners {slow typ fast}
 set views $build/views
 file mkdir $views
+
+# The typical views are extracted with the kit's nominal capacitance. The flow itself times only slow
+# and fast.
+dict set rcx_capacitance typ 1.0
 
 # Development only. On a database without routing, the models and constraints are timed with
 # placement estimates and no SPEF is written.
@@ -30,6 +35,20 @@ proc read_text {path} {
   set text [read $channel]
   close $channel
   return $text
+}
+
+proc copy_sdc_without {path copy commands} {
+  set kept {}
+  foreach line [split [read_text $path] \n] {
+    if {![regexp "^\\s*set_([join $commands |])\\s" $line]} {
+      lappend kept $line
+    } elseif {[string index $line end] eq "\\"} {
+      error "[file tail $path]: cannot drop a continued line: $line"
+    }
+  }
+  set channel [open $copy w]
+  puts -nonewline $channel [join $kept \n]
+  close $channel
 }
 
 # A view must name every block port and no other.
@@ -117,17 +136,7 @@ if {$view eq "model"} {
   set model_sdc $build/views_sdc
   file mkdir $model_sdc
   foreach path [glob $constraints_dir/*.sdc] {
-    set kept {}
-    foreach line [split [read_text $path] \n] {
-      if {![regexp {^\s*set_(driving_cell|load)\s} $line]} {
-        lappend kept $line
-      } elseif {[string index $line end] eq "\\"} {
-        error "[file tail $path]: cannot drop a continued line: $line"
-      }
-    }
-    set channel [open $model_sdc/[file tail $path] w]
-    puts -nonewline $channel [join $kept \n]
-    close $channel
+    copy_sdc_without $path $model_sdc/[file tail $path] {driving_cell load}
   }
 
   # One corner per session. With both loaded, the fast model takes the slow clock to output and
@@ -164,10 +173,10 @@ if {$view eq "sdc"} {
 
 # READ-BACK
 # The views as the chip sees them: the netlist linked against the kit, the mode's own constraints on
-# it with no name that matches nothing, both SPEFs on every driver, and the mode's models.
+# it with no name that matches nothing, every corner's SPEF on every driver, and the mode's models.
 if {$view eq "readback"} {
-  define_corners slow fast
-  foreach corner {slow fast} {
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach lib [set ${corner}_libs] { read_liberty -corner $corner $lib }
   }
   foreach lef $lefs { read_lef $lef }
@@ -189,9 +198,9 @@ if {$view eq "readback"} {
   if {$estimated} {
     puts "no SPEF to read with DEV_ESTIMATED_PARASITICS=1"
   } else {
-    read_parasitics {slow fast}
+    read_parasitics $corners
     # Outputs left open (the clock tree's dummy loads, unused SRAM data) have no load to annotate.
-    foreach corner {slow fast} {
+    foreach corner $corners {
       set report [sta::redirect_string_begin; report_parasitic_annotation -name $corner -report_unannotated; sta::redirect_string_end]
       if {![regexp {Found \d+ unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.} $report -> drivers partial]} {
         error "unread annotation report: [string range $report 0 200]"
@@ -211,5 +220,109 @@ if {$view eq "readback"} {
     }
   }
 
-  foreach corner {slow fast} { read_liberty -corner $corner $views/evb_${mode}_$corner.lib }
+  foreach corner $corners { read_liberty -corner $corner $views/evb_${mode}_$corner.lib }
+}
+
+# PORT TIMING
+# The block's own port timing for the models' agreement check, from the netlist, one corner's SPEF and
+# the mode's standalone constraints. An input gets its setup and hold requirement at the clock pin and
+# an output its arrival after the clock edge, which is what the models' arcs hold.
+if {$view eq "ports"} {
+  if {$estimated} { error "no port timing from estimated parasitics" }
+  foreach lib [set ${corner}_libs] { read_liberty $lib }
+  foreach lef $lefs { read_lef $lef }
+  read_verilog $views/evb.v
+  link_design evb
+  read_parasitics $corner
+
+  # The models' arcs start at the block's pins with an ideal edge, and the chip times its own drivers
+  # into the models' pin capacitances, so the block is timed here without the driving cells.
+  file mkdir $build/views_ports
+  set sdc $build/views_ports/evb_${mode}_pins.sdc
+  copy_sdc_without $views/evb_${mode}_propagated.sdc $sdc driving_cell
+  read_sdc $sdc
+
+  # Bit 0, the middle bit and the top bit of each bus, and every single-bit port. In shift the
+  # functional ports take the scan budgets, so a few of them stand for the rest.
+  set patterns [dict get {
+    func {adc_* page_* free_* reg_*}
+    shift {scan_in* scan_out* adc_valid page_ready free_valid reg_req page_valid reg_ack}
+  } $mode]
+  set sample {}
+  set buses [dict create]
+  foreach port [get_ports $patterns] {
+    set name [get_full_name $port]
+    if {[regexp {^(.+)\[(\d+)\]$} $name -> bus bit]} {
+      dict lappend buses $bus $bit
+    } else {
+      lappend sample $name
+    }
+  }
+  dict for {bus bits} $buses {
+    set bits [lsort -integer $bits]
+    foreach bit [lsort -unique -integer [list [lindex $bits 0] [lindex $bits [expr {[llength $bits] / 2}]] [lindex $bits end]]] {
+      lappend sample "$bus\[$bit\]"
+    }
+  }
+
+  # Each port with the sign-off derate and again without it, since write_timing_model leaves the
+  # derate out. The worst path end counts for each clock edge, as in the models.
+  set channel [open $build/views_ports/ports_${mode}_$corner.txt w]
+  puts $channel "MODE\t$mode\t$corner"
+  foreach derate {derated underated} {
+    if {$derate eq "underated"} { unset_timing_derate }
+    foreach name [lsort -dictionary $sample] {
+      set port [get_ports $name]
+      set input [expr {[get_property $port direction] eq "input"}]
+      if {!$input && $derate eq "derated"} {
+        puts $channel "LOAD\t$name\t[format %.5f [expr {[sta::port_ext_pin_cap $port max] * 1e12}]]"
+      }
+      foreach delay {max min} {
+        foreach rf {rise fall} {
+          if {$input} {
+            set check [expr {$delay eq "max" ? "setup" : "hold"}]
+            set ends [find_timing_paths -${rf}_from $port -path_delay $delay -group_path_count 100000 -endpoint_path_count 1]
+          } else {
+            set check out_$delay
+            set ends [find_timing_paths -${rf}_to $port -path_delay $delay -group_path_count 100 -endpoint_path_count 1]
+          }
+          set values [dict create]
+          foreach end $ends {
+            set far [get_full_name [get_property $end [expr {$input ? "endpoint" : "startpoint"}]]]
+            if {$input && [$end is_check]} {
+              set edge [$end target_clk_edge]
+              set clock [$edge clock]
+              set edge_rf [expr {[$edge transition] eq "^" ? "rise" : "fall"}]
+              set data [expr {[$end data_arrival_time] - [[lindex [get_property $end points] 0] arrival]}]
+              if {$check eq "setup"} {
+                set value [expr {$data - [$end target_clk_delay] + [$end margin]}]
+              } else {
+                set value [expr {[$end target_clk_delay] - $data + [$end margin]}]
+              }
+            } elseif {!$input && [$end is_output_delay]} {
+              # Outputs are taken as launched on the rising edge, as by every flop of the kit. A falling
+              # launch would give the model a falling_edge arc, which the check refuses as untimed.
+              set clock [get_property $end startpoint_clock]
+              set edge_rf rise
+              set value [expr {[$end data_arrival_time] - [$clock time rise]}]
+            } else {
+              puts $channel "SKIP\t$name\t$check\t$rf\t$far"
+              continue
+            }
+            set key [list [get_full_name [get_property $clock sources]] $edge_rf]
+            if {![dict exists $values $key] || [lindex [dict get $values $key] 0] < $value} {
+              dict set values $key [list $value $far]
+            }
+          }
+          if {![dict size $values]} { puts $channel "NONE\t$name\t$check\t$rf\t$derate" }
+          dict for {key entry} $values {
+            lassign $entry value far
+            puts $channel [join [list VALUE $name $check $rf {*}$key [format %.5f [expr {$value * 1e9}]] $derate [llength $ends] $far] \t]
+          }
+        }
+      }
+    }
+  }
+  puts $channel DONE
+  close $channel
 }
