@@ -37,7 +37,7 @@ ci-floorplan: detail-place
 # SIGN-OFF
 # The layout to GDS and its views, the sign-off command, and the project's own checks on the final
 # layout. Every check runs whatever the others give, and the target fails if any of them failed.
-SIGNOFF_CHECKS = hold-report utilization check-topmetal2 clock-final scan-flush fourstate-netlist
+SIGNOFF_CHECKS = hold-report utilization check-topmetal2 clock-final scan-flush fourstate-netlist check-floorplan-final
 
 signoff: final views timing-final
 	@failed=""; \

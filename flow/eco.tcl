@@ -29,7 +29,7 @@ proc read_text {path} {
 proc round_runs {round} {
   if {$round <= 1} { return 1 }
   set previous [expr {$round - 1}]
-  return [regexp -line {^extracted hold fails} [read_text $::build/reports/eco_round$previous.txt]]
+  return [regexp -line {^(extracted hold fails|electrical violations remain)} [read_text $::build/reports/eco_round$previous.txt]]
 }
 
 # The round's database exists only if this round routed, because make removes it first.
@@ -491,6 +491,7 @@ proc check_rows {round} {
   set rows {}
   set failing 0
   set open 0
+  set electrical 0
   lappend rows [format "%-6s %-6s %10s %8s %10s %8s %10s %10s %5s" mode corner setup_ns failing hold_ns failing port_hold electrical open]
   foreach mode {func shift} {
     foreach corner {slow fast} {
@@ -500,9 +501,10 @@ proc check_rows {round} {
         [dict get $figures electrical] [dict get $figures open]]
       incr failing [dict get $figures hold]
       set open [expr {max($open, [dict get $figures open])}]
+      set electrical [expr {max($electrical, [dict get $figures electrical])}]
     }
   }
-  return [list $rows $failing $open]
+  return [list $rows $failing $open $electrical]
 }
 
 if {$step eq "record"} {
@@ -511,7 +513,7 @@ if {$step eq "record"} {
   if {![round_runs $round]} {
     set text [read_text $build/reports/eco_round$previous.txt]
     if {[regexp -line {^extracted hold met} $text]} {
-      lappend lines "round $round not run: round $previous met hold on its extracted wires"
+      lappend lines "round $round not run: round $previous met hold and the electrical limits on its extracted wires"
     } elseif {[regexp -line {not run} $text]} {
       lappend lines "round $round not run: round $previous was not run"
     } else {
@@ -540,7 +542,7 @@ if {$step eq "record"} {
       }
     }
     if {[round_routed $round]} {
-      lassign [check_rows $round] rows failing
+      lassign [check_rows $round] rows failing open electrical
       foreach mode {func shift} {
         foreach corner {slow fast} {
           incr seconds [dict get [read_check $round $mode $corner] runtime]
@@ -566,6 +568,10 @@ if {$step eq "record"} {
       } else {
         lappend lines "extracted hold met in both modes at both corners"
       }
+      # The round after one that leaves slew or capacitance misses repairs them on the routed wires.
+      if {$electrical} {
+        lappend lines "electrical violations remain at up to $electrical pins in a check"
+      }
       lappend lines "database [database $round].odb [lindex [exec sha256sum $build/[database $round].odb] 0]"
     }
   }
@@ -590,7 +596,10 @@ if {$step eq "finish"} {
   file copy -force $build/[database $last].odb $build/eco.odb
   file mtime $build/eco.odb [clock seconds]
 
-  lassign [check_rows $last] rows failing open
+  lassign [check_rows $last] rows failing open electrical
+  if {$electrical} {
+    lappend lines "eco.odb is [database $last].odb: up to $electrical pins over a slew or capacitance limit in a check"
+  }
   if {!$failing} {
     lappend lines "eco.odb is [database $last].odb: extracted hold met in both modes at both corners"
   } else {

@@ -37,7 +37,7 @@ define run_openroad
 	  || { tail -n 30 $(LOGS)/$(3).log; echo "$(1) failed, log in $(LOGS)/$(3).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan macros pins scan pdn place detail-place cts global-route route eco final timing-final check-floorplan check-floorplan-bad force
+.PHONY: synth floorplan macros pins scan pdn place detail-place cts global-route route eco final timing-final check-floorplan check-floorplan-final check-floorplan-bad force
 
 $(STAMPS)/%.inputs: force
 	@mkdir -p $(@D)
@@ -218,8 +218,14 @@ timing-final: $(BUILD)/reports/timing_final.ok
 
 # FLOORPLAN AND SCAN TARGETS
 FLOORPLAN_DB ?= $(BUILD)/placed.odb
+FLOORPLAN_STAGE ?= placed
 check-floorplan: $(FLOORPLAN_DB)
-	$(PYTHON) scripts/check_floorplan.py --db $(FLOORPLAN_DB) --flow flow --report $(BUILD)/reports/floorplan_facts.json
+	$(PYTHON) scripts/check_floorplan.py --db $(FLOORPLAN_DB) --flow flow --stage $(FLOORPLAN_STAGE) \
+	  --report $(BUILD)/reports/floorplan_facts_$(FLOORPLAN_STAGE).json
+
+check-floorplan-final: $(BUILD)/final.odb
+	$(PYTHON) scripts/check_floorplan.py --db $(BUILD)/final.odb --flow flow --stage final \
+	  --report $(BUILD)/reports/floorplan_facts_final.json
 
 # The bad case must be refused; this target fails if the check lets it through.
 check-floorplan-bad:
