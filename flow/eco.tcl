@@ -29,7 +29,7 @@ proc read_text {path} {
 proc round_runs {round} {
   if {$round <= 1} { return 1 }
   set previous [expr {$round - 1}]
-  return [regexp -line {^(extracted hold fails|electrical violations remain)} [read_text $::build/reports/eco_round$previous.txt]]
+  return [regexp -line {^extracted hold fails} [read_text $::build/reports/eco_round$previous.txt]]
 }
 
 # The round's database exists only if this round routed, because make removes it first.
@@ -513,7 +513,7 @@ if {$step eq "record"} {
   if {![round_runs $round]} {
     set text [read_text $build/reports/eco_round$previous.txt]
     if {[regexp -line {^extracted hold met} $text]} {
-      lappend lines "round $round not run: round $previous met hold and the electrical limits on its extracted wires"
+      lappend lines "round $round not run: round $previous met hold on its extracted wires"
     } elseif {[regexp -line {not run} $text]} {
       lappend lines "round $round not run: round $previous was not run"
     } else {
@@ -568,7 +568,8 @@ if {$step eq "record"} {
       } else {
         lappend lines "extracted hold met in both modes at both corners"
       }
-      # The round after one that leaves slew or capacitance misses repairs them on the routed wires.
+      # Slew and capacitance misses are recorded but start no round of their own. On r08 a second round
+      # repaired 5 cells and left 5 of the 6 pins, which repair_design does not see on its wires.
       if {$electrical} {
         lappend lines "electrical violations remain at up to $electrical pins in a check"
       }
