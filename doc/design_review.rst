@@ -228,7 +228,11 @@ column gives the last run's figure.
        corner on the SRAM inputs
      - r07 after the tree, slow corner: registers 0.653 ns (clk_smp) and
        1.084 ns (clk_core), SRAM pins 0.146 and 0.204 ns, lead 0.221 and
-       -0.226 ns; not met (``runs/r07_new_floorplan.rst``)
+       -0.226 ns. r08a final layout, slow corner: registers 0.644 and
+       0.890 ns, SRAM pins 0.173 and 0.314 ns, lead 0.171 and -0.136 ns, all
+       sinks 0.987 and 1.068 ns; not met. Sign-off hold at the fast corner
+       passes, with 0.045 ns at the worst SRAM input
+       (``runs/r08_connected_route.rst``)
    * - 14
      - r04 measured 0.64 ns from a clock pin to its mux and 0.33 ns in the
        mux, against 0.6 and 0.25 ns budgeted over a longer trunk, and four
@@ -241,8 +245,11 @@ column gives the last run's figure.
      - ``scripts/clock_report.py`` insertion by part, after the tree in both
        modes at the slow corner, and on the final layout
      - r07 after the tree, func slow, at the latest sink: trunk 0.533, mux
-       and root 0.422, H-tree 0.962, local 0.863 ns, 2.780 ns in all; the
-       gated branches set the local part; not met
+       and root 0.422, H-tree 0.962, local 0.863 ns, 2.780 ns in all; not met
+       against the 2.45 ns gate. r08a final layout, func slow: 2.345 ns
+       (clk_smp: 0.374, 0.424, 0.241, 1.306) and 2.416 ns (clk_core: 0.434,
+       0.429, 0.573, 0.979), up to 2.492 ns in shift; met against 2.7 ns, with
+       the local part over its 0.5 ns share because of the gated branches
    * - 15
      - The page output budget of 2.68 ns counted from the block's clock pin
        leaves nothing for a 2.35 ns tree, so the page-port registers would
@@ -255,7 +262,10 @@ column gives the last run's figure.
        branch.
      - sign-off's port-budget items (sdc, slack on the port paths) and its
        port-register skew item (clocks) on the final layout
-     - to be shown on a signed-off final layout
+     - r08a final layout: sdc 25 of 25, clocks 16 of 16 (port-register
+       skew included) and every setup and hold item pass in both modes; the
+       worst page output has 1.833 ns of setup slack at the slow corner. The
+       layout is not signed off (clock skew, electrical)
 
 Protocol models
 ---------------

@@ -8,36 +8,142 @@ Clocks and port timing
 ----------------------
 
 The port budgets count from the mean clock arrival at the block's registers,
-not from the clock pin. For the page port this means the 5.4 ns input and output
-delays of the SDRAM controller are met only if the controller's clk_core tree
-has the same latency as the block's. The plan budgets 2.3 ns of insertion at the
-slow corner (``plan.rst``, Clock structure), and the measured mean latency at each
-corner will come with the hand-off views. The chip must balance the controller's
-tree to it or take the difference out of the controller's own budget.
+not from the clock pin. The chip's trees for the SDRAM controller, the ADC
+front end and the register master must therefore match the block's mean
+insertion below, or take the difference out of their own budgets. The figures
+are from the final layout of r08a with extracted wires (``make clock-final``
+and a typical-corner session on the typical SPEF), measured from the block's
+clock pin. In shift every register runs on scan_clk, and the figures are those
+of scan_clk through each mux.
 
-clk_smp comes from the ADC front end with the samples. The ADC's launch clock
-must be balanced to the block's mean clk_smp arrival in the same way.
+=====  ==========  ===============  ===============  ===============
+mode   clock       slow, mean/max   typical, mean    fast, mean/max
+=====  ==========  ===============  ===============  ===============
+func   clk_smp     2.084 / 2.345    1.327            0.896 / 1.011
+func   clk_core    2.115 / 2.416    1.358            0.929 / 1.092
+func   clk_reg     1.359 / 1.424    0.853            0.566 / 0.589
+shift  scan_clk    1.614 to 2.231   1.406, all       0.678 to 0.964
+=====  ==========  ===============  ===============  ===============
 
-clk_reg and scan_clk have 20 ns budgets each way, which leaves ample room for a
-tree difference.
+Times are in ns. In shift the three mux branches of scan_clk have means of
+2.231 ns (clk_smp's tree), 2.180 ns (clk_core's) and 1.614 ns (clk_reg's) at
+the slow corner.
+
+==================================  ===========  ==================  =================================
+ports                               clock        budget (ns)         registers behind them
+==================================  ===========  ==================  =================================
+adc_data, adc_valid                 clk_smp      in 0.8 to 4.0       ``u_adc_input`` sample registers
+page_ready, free_valid, free_num    clk_core     in 0.5 to 5.4       ``page_ready_q``, the free list's
+                                                                     push registers
+page_valid, page_data, page_num     clk_core     out 0.0 to 5.4      the page writer's beat and page
+                                                                     number registers, at the east edge
+reg_req, reg_write, reg_addr,       clk_reg      in 0.0 to 20.0      the register port's request
+reg_wdata                                                            registers
+reg_rdata, reg_ack                  clk_reg      out 0.0 to 20.0     ``read_word_q``, ``done_q``
+scan_in, scan_out, and in shift     scan_clk     0.0 to 20.0 each    the first and last flop of each
+every functional port                            way                 chain
+==================================  ===========  ==================  =================================
+
+The worst page output has 1.833 ns of setup slack at the slow corner, and the
+worst east-edge input 0.683 ns of hold slack at the fast corner (func). The
+page-port registers lie within sign-off's 300 ps window of the mean arrival.
 
 Resets
 ------
 
 Each reset needs its own clock and its partners' clocks running while it is low
-(``plan.rst``, Resets). rst_core_n is shared with the SDRAM controller, which
-must hold free_valid low while it is low and for 4 clk_core cycles after it
-rises, and must then push its free pages again.
+(``plan.rst``, Resets). The synchronizers take both edges of the pin, so a
+domain is in reset from the second rising edge of its clock after the pin falls
+until the second rising edge after it rises.
 
-The controller's skid buffer must take two beats after it lowers page_ready.
+==========  ==========================  ==================  ======================================
+reset       clocks running while low    minimum low time    after the rise
+==========  ==========================  ==================  ======================================
+rst_smp_n   clk_smp, clk_core, clk_reg  200 ns              register accesses to clk_smp are
+                                                            rejected until the domain has left
+                                                            reset as seen from clk_reg
+rst_core_n  clk_core, clk_smp, clk_reg  200 ns              free_valid held low for 4 clk_core
+                                                            cycles, then the free pages pushed
+                                                            again
+rst_reg_n   clk_reg, clk_smp, clk_core  200 ns              a request still high is served as a
+                                                            new access
+==========  ==========================  ==================  ======================================
+
+The three releases are independent of each other, because every handshake end
+is cleared by both its own and the far domain's reset.
+
+rst_core_n is shared with the SDRAM controller. Every free-page push while the
+pin is low and for 4 clk_core cycles after it rises is lost, so the controller
+must hold free_valid low over that time and then push its free pages again. An
+open page is abandoned, and page_valid is low within three clk_core cycles of
+the fall.
+
+The controller's skid buffer must take two beats after it lowers page_ready,
+because the block registers page_ready before it stops the page writer.
+
+The reset pins are asynchronous and reach only the reset synchronizers in
+functional mode. Sign-off bounds their delay to 8 ns and checks no hold on them.
 
 Scan
 ----
 
 scan_mode selects scan_clk for every register and bypasses the reset
 synchronizers. In shift, scan_en is high, the three reset pins must be held
-high, and scan_clk runs at up to 25 MHz. The eight chains run from scan_in[n]
-to scan_out[n].
+high, and scan_clk runs at up to 25 MHz with the scan ports budgeted 20 ns each
+way. Capture is not a signed-off mode.
+
+Each chain runs from scan_in[n] to scan_out[n]. Where a chain changes clock
+domain, a lockup latch (sg13g2_dllrq_1, reset tied inactive) holds the last bit
+of the earlier domain for half a cycle. The lengths below are those of the
+stitched netlist of the placement that r07 and r08 share
+(``reports/scan_chains.txt``).
+
+=====  ======  =======  ==========================
+chain  length  lockups  domains along the chain
+=====  ======  =======  ==========================
+0      1,647   2        clk_smp, clk_core, clk_reg
+1--5   1,647   1        clk_smp, clk_core
+6      1,642   2        clk_smp, clk_core, clk_reg
+7      1,647   1        clk_smp, clk_core
+=====  ======  =======  ==========================
+
+A full load takes 1,647 scan_clk cycles, 65.9 us at 25 MHz.
+
+Timing exceptions
+-----------------
+
+Every exception of the two modes is listed here with its reason. The same
+reason stands beside each one in ``constraints/``.
+
+======  ==============================================  ===============================  ==========================================================
+mode    exception                                       applies to                       reason
+======  ==============================================  ===============================  ==========================================================
+func    case analysis scan_mode = 0, scan_en = 0        the clock muxes, scan muxes      selects the functional clocks and closes the scan inputs
+shift   case analysis scan_mode = 1, scan_en = 1        the clock muxes, scan muxes      selects scan_clk for every register and the scan inputs
+func    max delay 8 ns, no clock latency                reset pins to the first          asynchronous pins that reach only the synchronizers, so the
+                                                        synchronizer stage               release is bounded instead of timed
+func    false path, hold only                           reset pins to the first stage    no hold relation exists between a pin and the clocks
+func    max delay 8 ns, no clock latency                held payloads to their           a payload is stable from its toggle until the far side
+                                                        capture registers                captures it, so only its delay against the toggle is bounded
+func    false path, hold only                           held payloads to their capture   the capture follows the synchronized toggle by two cycles
+                                                        registers
+func    max delay 8 ns, no clock latency                other clocks to each domain's    keeps a toggle's or a static level's wire delay well inside
+                                                        synchronizer first stages        the receiving period
+func    false path, hold only                           other clocks to the first        the first stage samples asynchronously
+                                                        stages
+func    max delay 4 ns, no clock latency                clk_core to the Gray read        under half a clk_smp period, so a sample is never more
+                                                        pointer's first stages           than one count off
+func    false path, hold only                           clk_core to the Gray read        the first stage samples asynchronously
+                                                        pointer's first stages
+func    max delay 8 ns, no clock latency                from the scan lockup latches     the latch and the next scan flop have different clocks, and
+                                                                                         the path is used only in shift
+func    false path, hold only                           from the scan lockup latches     the next scan flop takes the latch's output only in shift
+shift   max delay 8 ns, no clock latency                from the reset pins              in scan mode the pins bypass the synchronizers and clear
+                                                                                         the registers directly
+shift   false path, hold only                           from the reset pins              no hold relation exists between a pin and scan_clk
+======  ==============================================  ===============================  ==========================================================
+
+No multicycle path, disabled arc or clock group is used.
 
 Power
 -----
@@ -63,12 +169,16 @@ file                            contents
 evb.gds                         the final GDS, no TopMetal2
 evb.lef                         abstract, every layer that holds a shape blocked over the block
 evb.v                           netlist with antenna diodes, without fill
-evb_slow.spef, evb_fast.spef    extracted with IHP_rcx_patterns.rules, capacitance times 1.12
-                                and 0.88
-evb_MODE_CORNER.lib             timing models for func and shift at slow and fast, from SDC
-                                copies without set_driving_cell and set_load
+evb_CORNER.spef                 extracted with IHP_rcx_patterns.rules at slow, typ and fast,
+                                capacitance times 1.12, 1.00 and 0.88
+evb_MODE_CORNER.lib             timing models for func and shift at slow, typ and fast, from
+                                SDC copies without set_driving_cell and set_load, and without
+                                the OCV derate
 evb_func.sdc, evb_shift.sdc     the mode constraints, which need ``evb_common.sdc``
 evb_MODE_propagated.sdc         each mode's constraints written out after the tree, standalone
+port_agreement.txt              each model's setup, hold and clock-to-output arcs at sampled
+                                ports against the block's own timing at the same corner,
+                                judged to 10 ps, with the derated values beside them
 views.txt                       each file, its size and the session that made it
 ==============================  ==============================================================
 

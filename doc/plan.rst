@@ -451,16 +451,16 @@ the synthesized netlist.
 The logic region between the rows' keep-outs is 1,268.4 um tall (271.11 to
 1,539.51 um) and 2,822.4 um wide, 3.58 mm2.
 
-==================  ==================================  ==========================================
-region              position                            contents
-==================  ==================================  ==========================================
-north channel band  under the north row, 350 um         channels 0, 2, 4 and 6, each under its SRAM
-south channel band  over the south row, 350 um          channels 1, 3, 5 and 7, mirrored
-middle band, west   x below 250 um                      ADC input registers, timestamp counter
-middle band, centre around x = 1,421 um                 clock muxes, register port, both bridges
-middle band, strips under channels 0 to 3 and 4 to 7    strip A and strip B 4:1 stages, repeater
-middle band, east   x above 2,450 um                    2:1 root, page writer, free list, page ports
-==================  ==================================  ==========================================
+======================  ==================================  ==========================================
+region                  position                            contents
+======================  ==================================  ==========================================
+north channel band      under the north row, 350 um         channels 0, 2, 4 and 6, each under its SRAM
+south channel band      over the south row, 350 um          channels 1, 3, 5 and 7, mirrored
+middle band, west       x below 250 um                      ADC input registers, timestamp counter
+middle band, centre     around x = 1,421 um                 clock muxes, register port, both bridges
+middle band, strips     under channels 0 to 3 and 4 to 7    strip A and strip B 4:1 stages, repeater
+middle band, east       x above 2,450 um                    2:1 root, page writer, free list, page ports
+======================  ==================================  ==========================================
 
 The registers that drive an SRAM input or take an SRAM output (the writer's
 address, data and strobes, the reader's address and its header and sample
@@ -528,23 +528,29 @@ Skew is allocated, not left to the tree builder:
 - The page-port registers get no early branch, because the port budgets count
   from the mean arrival of clk_core at the block's registers.
 
-The budget at the slow corner, with the figures of run r07 after the tree
-(wires estimated from placement) and on its routed layout before the ECO
-(extracted wires), each at the domain's latest sink in func mode:
+The budget at the slow corner, with the figures of r07's tree after the tree
+step (wires estimated from placement) and on the final layout of r08a, which
+routes the same tree (extracted wires), each at the domain's latest sink in
+func mode:
 
 =========================================  ========  ==================  ==================
-part                                       budget    r07 after the tree  r07 routed
+part                                       budget    r07 after the tree  r08a final
 =========================================  ========  ==================  ==================
-pin to central mux, 1.40 mm                0.65 ns   0.53 ns             0.38 to 0.44 ns
-mux and its output driver                  0.35 ns   0.42 ns             0.43 ns
-H-tree levels and balance buffers          0.8 ns    0.96 to 1.12 ns     0.23 to 0.61 ns
+pin to central mux, 1.40 mm                0.65 ns   0.53 ns             0.37 to 0.43 ns
+mux and its output driver                  0.35 ns   0.42 ns             0.42 to 0.43 ns
+H-tree levels and balance buffers          0.8 ns    0.96 to 1.12 ns     0.24 to 0.57 ns
 local tree                                 0.5 ns    0.76 to 0.86 ns     0.98 to 1.31 ns
-sum, clk_smp / clk_core                    2.3 ns    2.78 / 2.82 ns      2.33 / 2.45 ns
+sum, clk_smp / clk_core                    2.3 ns    2.78 / 2.82 ns      2.35 / 2.42 ns
 =========================================  ========  ==================  ==================
 
+The placement estimate takes every clock wire at 2.49 ohm/um, while the trunks
+and the H-tree run at double width on Metal3 to Metal5, so the tree step reads
+the insertion about 0.4 ns later than the final layout does.
 The tree misses the 2.45 ns and 0.45 ns gate before routing and the 0.6 ns skew
-limit on the routed layout at the slow corner, because a gated register still
-arrives 0.4 to 0.6 ns after an ungated one (``runs/r07_new_floorplan.rst``).
+limit on the final layout at the slow corner (0.987 ns in clk_smp, 1.068 ns in
+clk_core), because a gated register still arrives 0.4 to 0.6 ns after an
+ungated one. Balancing every branch to the latest one by buffers at the branch
+inputs did not converge (``runs/r08_connected_route.rst``).
 
 The SRAM input hold is 1.04 ns (A_DIN) and up to 0.97 ns (addresses) at the slow
 corner, and about 0.43 ns at the fast one, while a flop's clock-to-output is
@@ -625,6 +631,45 @@ SRAM fast view              characterized at -55 C, not -40 C, so macro figures 
                             fast corner rest on that view
 hold buffers                at most 8% of standard-cell area in each mode and corner
 ==========================  ============================================================
+
+Known risks
+-----------
+
+The figures below are from the final layout of r08a with extracted wires and
+5% derate (``runs/r08_connected_route.rst``, ``runs/r08_hold_closure.rst``).
+
+Page port. The output budget leaves 8.333 - 5.4 - 0.25 = 2.68 ns from the mean
+clk_core arrival to the pins. The output registers sit at the east edge, and the
+worst output (page_num[13]) has 1.833 ns of setup slack at the slow corner.
+Its path takes 0.89 ns from the register's clock pin (0.53 ns clock-to-output
+and 0.36 ns in the output buffer). page_ready is registered at once
+(page_ready_q, 1.039 ns of setup slack from the pin), and the registered ready
+reaches 75 endpoints through the page writer's take logic, the beat stage and
+the free list, with a worst setup slack of 0.413 ns at the slow corner (to the
+free list's level_q[4]).
+
+Macro-to-flop hold. The SRAM clock pins are tapped 0.2 ns ahead of the
+registers, so the read data reach the registers at the pins late enough: the
+worst hold slack from an SRAM output is 1.946 ns at the fast corner. The cost
+falls on the other direction, into the SRAM inputs, where 303 delay cells sit
+at the pins (0.34% of the cell area) and the worst hold slack is 0.045 ns at
+the fast corner in func (B_ADDR of SRAM 7) and 0.037 ns in shift.
+
+East-edge inputs. page_ready, free_valid and free_num have a minimum input
+delay of 0.5 ns against a clk_core insertion of about 1.1 ns at the fast
+corner. Nine hold buffers serve them, and the worst hold slack is 0.683 ns in
+func and 0.090 ns in shift at the fast corner (free_num[12]).
+
+Scan chains across trees. In shift every register runs on scan_clk, and a
+chain or a crossing's payload passes from the clk_smp tree into the clk_core
+tree, whose insertions differ by up to 0.5 ns at the slow corner. 315 hold
+buffers serve those paths in shift (0.35% of the cell area), 118 of them on the
+channel writers' commit links, whose worst hold slack is 0.046 ns at the fast
+corner. 219 more serve the scan-data inputs in both modes.
+
+48-bit compares. The 322 registers behind the timestamp compares of the merge
+tree keep 2.632 ns of setup slack at the slow corner before and after the ECO's
+hold repair, and none was pushed below zero.
 
 Verification plan
 -----------------

@@ -81,3 +81,21 @@ standard-cell area; utilization counts cells and macros over the core.
      - 0 (0 of 1,341 long nets detoured)
      - 0 router markers; DRC not run
      - 1.457, 52.75% (before the ECO)
+   * - r08
+     - 8737e76, r07's placement and built tree, three branch balances
+     - clock tree only (``build/r08``), not routed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - skew after the tree 1.56 to 2.16 ns against r07's 1.02 and 1.08 ns
+   * - r08a
+     - 8737e76, r07's placement and tree, route d9d6168, ECO 952c50e
+     - detailed route, one ECO round, fill, GDS, full sign-off run, views
+     - +0.006 / met (sign-off, all corners)
+     - 0
+     - +0.004 (fast, sign-off)
+     - 0 (0 of 1,341 long nets detoured)
+     - 0 router markers; DRC in the sign-off run
+     - 1.457, 52.76%
