@@ -104,6 +104,148 @@ proc hold_short {pin wanted} {
   return 0
 }
 
+proc pin_location {pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Pins over a slew or capacitance limit in the session, as {pin check} pairs.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set violators {}
+  set check ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance)$} $line -> name]} {
+      set check $name
+    } elseif {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> pin_name]} {
+      lappend violators [list $pin_name $check]
+    }
+  }
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {[llength $violators] != $count} {
+    error "read [llength $violators] electrical violators from report_check_types, the timer counts $count"
+  }
+  return $violators
+}
+
+proc barred {name patterns} {
+  expr {[llength [lmap pattern $patterns { if {[string match $pattern $name]} { set pattern } else continue }]] > 0}
+}
+
+# The next drive strength of the same cell, or nothing.
+proc stronger_cell {master_name barred_cells} {
+  if {[barred $master_name $barred_cells] || ![regexp {^(.*_)(\d+)$} $master_name -> base size]} { return "" }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet */${base}*] {
+    set name [get_name $cell]
+    set other [string range $name [string length $base] end]
+    if {![string is digit -strict $other] || $other <= $size || [barred $name $barred_cells]} continue
+    if {[[ord::get_db] findMaster $name] eq "NULL"} continue
+    lappend sizes $other
+  }
+  if {![llength $sizes]} { return "" }
+  return $base[lindex [lsort -integer $sizes] 0]
+}
+
+proc worst_slack {pin_names property} {
+  set worst INF
+  foreach pin_name $pin_names {
+    set slack [get_property [get_pins $pin_name] $property]
+    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} { set worst $slack }
+  }
+  return $worst
+}
+
+proc format_slack {slack} {
+  if {$slack eq "INF"} { return INF }
+  format %.3f $slack
+}
+
+# ELECTRICAL
+# repair_design sizes by its own wire estimate and leaves pins that fail on the extracted wires,
+# so each pin that the timer still finds over its limit gets one change of its own. A driver with
+# a stronger size of the same cell is resized. Otherwise a buffer goes at the pin: before an input
+# pin whose driver has no stronger size (a hold delay cell), or after an output that cannot be
+# resized (an SRAM data output). A change is undone if hold at the pins behind it falls under the
+# margin, or setup under zero. Registers are not resized, for the reason given at the repair
+# below. The SPEF still holds the wires that the func buffers split, so the shift session leaves
+# the pins that func repaired.
+proc repair_electrical {round mode barred_cells} {
+  set skipped {}
+  if {$mode ne "func"} {
+    set text [read_text $::build/reports/eco_round${round}_func_changes.txt]
+    foreach line [split $text \n] {
+      if {[regexp {^  (\S+) +max (slew|capacitance) } $line -> pin_name]} { lappend skipped $pin_name }
+    }
+  }
+  set actions {}
+  set drivers {}
+  foreach violator [electrical_violators] {
+    lassign $violator pin_name check
+    if {$pin_name in $skipped} continue
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} { error "no driver on the net of $pin_name" }
+    set driver_name [get_full_name $driver]
+    if {$driver_name in $drivers} continue
+    lappend drivers $driver_name
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master_name [[$inst getMaster] getName]
+    set stronger [stronger_cell $master_name $barred_cells]
+    set cell_name [string map [list $::routing_master $::sram_master] $master_name]
+    if {$stronger ne ""} {
+      set watched [list $driver_name]
+    } elseif {[get_property $pin direction] eq "input"} {
+      set watched [list $pin_name]
+    } else {
+      set watched [lmap load [get_pins -of_objects $net -filter "direction == input"] { get_full_name $load }]
+    }
+    set hold_before [worst_slack $watched slack_min]
+    if {$stronger ne ""} {
+      replace_cell [$inst getName] $stronger
+      set action "$cell_name $driver_name resized to $stronger"
+    } else {
+      # insert_buffer adds a number to the names, so the buffer is known by what it returns.
+      set name eco_electrical_${round}_${mode}_
+      if {[get_property $pin direction] eq "input"} {
+        set loads [list $pin]
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+          if {[get_property [get_cells -of_objects $load] ref_name] eq "sg13g2_antennanp"} { lappend loads $load }
+        }
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -buffer_name $name -net_name ${name}net \
+          -location [pin_location $pin]]
+      } else {
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name $net] -buffer_name $name \
+          -net_name ${name}net -location [pin_location $pin]]
+      }
+      set action "sg13g2_buf_2 [get_full_name $buffer] after $cell_name $driver_name"
+    }
+    set hold_after [worst_slack $watched slack_min]
+    set setup_after [worst_slack $watched slack_max]
+    set failed ""
+    if {$hold_after ne "INF" && $hold_after < $::hold_margin && ($hold_before eq "INF" || $hold_after < $hold_before)} {
+      set failed "hold [format_slack $hold_after] ns"
+    } elseif {$setup_after ne "INF" && $setup_after < 0} {
+      set failed "setup [format_slack $setup_after] ns"
+    }
+    if {$failed ne ""} {
+      if {$stronger ne ""} {
+        replace_cell [$inst getName] $master_name
+      } else {
+        remove_buffers $buffer
+      }
+      set action "$action undone, $failed"
+    }
+    lappend actions [format "  %-48s max %-12s %s, hold %s to %s ns" $pin_name $check $action \
+      [format_slack $hold_before] [format_slack $hold_after]]
+  }
+  return $actions
+}
+
 # REPAIR
 # One mode at both corners on the extracted wires of the round's input. A repair runs only for what
 # fails in the check of that input: electrical limits, setup, hold. Cells that repair leaves alone are
@@ -176,9 +318,11 @@ if {$step eq "repair"} {
   # other sizes are barred instead.
   set register_cells {sg13g2_df* sg13g2_sdf* sg13g2_dlh* sg13g2_dll*}
   set_dont_use $register_cells
+  set electrical_actions {}
   if {[dict get $failing electrical]} {
     repair_design
     lappend repairs electrical
+    set electrical_actions [repair_electrical $round $mode [concat $dont_use $register_cells]]
   }
   # Setup repair takes the worst tenth of the failing endpoints in four passes at most, because the
   # detours of r06 left thousands failing and an unbounded repair does not end in a session. It
@@ -209,26 +353,23 @@ if {$step eq "repair"} {
     dict for {pin_name wanted} $targets {
       dict set candidates $pin_name $wanted
     }
-    set dbu [$block getDbUnitsPerMicron]
     dict for {pin_name wanted} $candidates {
       if {[string first / $pin_name] < 0} {
         lappend unrepaired [list $pin_name [get_property [get_ports $pin_name] slack_min] "output port"]
         continue
       }
       set pin [get_pins $pin_name]
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      set location [pin_location $pin]
       set reason "eight delay cells"
       for {set count 0} {$count < 8} {incr count} {
         if {![hold_short $pin $wanted]} { set reason ""; break }
         set setup [get_property $pin slack_max]
         if {$setup ne "INF" && $setup <= 0} { set reason "setup [format %.3f $setup]"; break }
         set name eco_hold_${round}_${mode}_[incr delay_cells]
-        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
-          -location $location
+        set cell [insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
+          -location $location]
         set setup [get_property $pin slack_max]
         if {$setup ne "INF" && $setup < 0} {
-          set cell [get_cells -quiet $name]
           if {[llength $cell] != 1} { error "delay cell $name not found" }
           remove_buffers $cell
           incr delay_cells -1
@@ -329,6 +470,8 @@ if {$step eq "repair"} {
   puts $report "repairs: [expr {[llength $repairs] ? [join $repairs {, }] : {none}}]"
   puts $report "$delay_cells delay cells ($delay_cell) where repair_timing -hold left a miss in the session or in the check, $removed cells removed"
   puts $report "legalized [expr {$legalized ? {with unchanged cells locked} : {with every cell free}}]"
+  puts $report "electrical repairs at pins that repair_design left over a limit: [llength $electrical_actions]"
+  foreach line $electrical_actions { puts $report $line }
   puts $report "hold endpoints left unrepaired in this session: [llength $unrepaired]"
   foreach item $unrepaired {
     lassign $item pin_name slack reason
