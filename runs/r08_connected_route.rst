@@ -78,6 +78,12 @@ after round 1:
    OPEN  electrical   13 of 19 items passed
          slew: 1 pin at slow, gen_buffer[2] A_ADDR[1] 0.6066 ns (at most 0.5952)
          capacitance: 5 pins at slow, fanout28482/X 338.8 fF (at most 300), 1 at typical
+   PASS  drc          3 of 3 items passed, 8207 s (SRAMs black boxes, density not checked)
+   PASS  goals        3 of 3 items passed
+   FAIL  record       10 of 18 items passed (runs/signoff.csv held r06's figures)
+   SIGNOFF FAIL evb (not signed off): 25 passed; failed: lvs, parasitics, slack, record; open: electrical
+   figures: die_area_um2=5.1468e+06 cell_area_um2=1.4572e+06 wire_length_um=5.1993e+06 power_mw=59.577
+            setup_slack_ns=0.006367 hold_slack_ns=0.003993
 
 Setup and hold are met in both modes at every corner, every loaded net has
 parasitics, and LVS matches. The pending rows for slack, parasitics and LVS
@@ -133,9 +139,29 @@ branches has to be taken out where it arises, in the gate taps and the trees
 behind the gates (local part 0.6 to 0.85 ns against 0.45 to 0.65 ns for the
 ungated leaves).
 
-Not run
--------
+Second ECO round (build/r08e)
+-----------------------------
 
-DRC ran in the same sign-off run; its result is in ``runs/runs.rst``. The ECO's
-second round for the electrical pins ran in ``build/r08e`` after this record's
-sign-off run.
+A second round on the database of round 1, run by hand with the ECO script
+that followed electrical misses (b385040), repaired 5 cells with repair_design
+and routed 42 nets with 0 markers in 36 minutes. Its checks left 5 electrical
+pins at slow in both modes (1 slew, 4 capacitance), with setup +0.006 ns and
+hold +0.007 ns at fast. repair_design does not see these pins on its own wires,
+so rounds follow hold misses again (1314565) and the electrical pins stay open.
+This database was not signed off.
+
+A targeted repair then went into the ECO's repair step (9a01290): each pin
+that the timer still finds over a limit on the extracted wires gets its driver
+resized or a buffer, undone if hold or setup there would fail. A test round 3
+on this database (``build/elecdev``) resized two buffers and put a buffer after
+three SRAM data outputs, routed with 0 markers in 19 minutes, and its checks
+found 0 electrical pins in both modes at both corners, hold met (+0.032 ns at
+fast) and no open net. Func setup at slow went from +0.006 to -0.025 ns at one
+merge skid register, whose launch clock moved +0.018 ns and capture clock
+-0.031 ns when the round routed the 33 trunk-rule nets again. That round was
+not signed off.
+
+DRC
+---
+
+The sign-off run's DRC item on r08a: passes (3 of 3 items in 8,207 s; the SRAM macros are black boxes and density was not checked).

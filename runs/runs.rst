@@ -97,5 +97,5 @@ standard-cell area; utilization counts cells and macros over the core.
      - 0
      - +0.004 (fast, sign-off)
      - 0 (0 of 1,341 long nets detoured)
-     - 0 router markers; DRC in the sign-off run
+     - 0 router markers; DRC passes (3 of 3 items in 8,207 s; the SRAM macros are black boxes and density was not checked)
      - 1.457, 52.76%
