@@ -86,8 +86,11 @@ after round 1:
             setup_slack_ns=0.006367 hold_slack_ns=0.003993
 
 Setup and hold are met in both modes at every corner, every loaded net has
-parasitics, and LVS matches. The pending rows for slack, parasitics and LVS
-were removed. The project's checks on the same layout:
+parasitics, and LVS matches. The routing item notes that it held the nets of
+the clock_trunk rule to the LEF's spacing, not to the rule's, so the rule's
+double spacing is not checked by sign-off. The pending rows for slack, parasitics and LVS
+were removed, and ``signoff run ... --only placement,routing,slack,power,exceptions,record
+--record`` renewed ``runs/signoff.csv`` from r08a (slack then 39 of 39 items). The project's checks on the same layout:
 
 ================================  ==================================================
 check                             result on r08a
