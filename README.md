@@ -39,8 +39,9 @@ sign-off run is `signoff run signoff/evb.toml -D build=build/r08a -j 8`, and
 the project's checks ran on `build/r08a`. The run records are
 `runs/r08_connected_route.rst` and `runs/r08_hold_closure.rst`, the worst
 paths `runs/r08a_worst_paths.txt`. The flow at the head of main differs from
-r08a's only in the ECO's record of electrical pins and in the checks that
-`make signoff` runs (b385040 and after).
+r08a's in the ECO's repair step, which now also repairs the electrical pins
+that repair_design leaves (9a01290), in the ECO's record of electrical pins,
+and in the checks that `make signoff` runs (b385040 and after).
 
 | target | required | measured | source |
 |---|---|---|---|
