@@ -8,12 +8,16 @@ set corner [setting CORNER slow]
 if {$step ni {repair route extract check record finish}} { error "no ECO step $step" }
 set started [clock seconds]
 set hold_margin 0.03
+set setup_margin 0.05
 set delay_cell sg13g2_dlygate4sd3_1
 
 # ROUNDS
 # Round 0 is the routed database as the route stage left it, and only its checks run. Round 1
 # repairs it on its extracted wires and routes again, and each later round does the same on the
-# result of the round before, as long as that result still fails hold in a mode at a corner.
+# result of the round before, as long as that result still fails setup, hold or a slew or
+# capacitance limit in a mode at a corner, or has an open net. Each round routes the clock trunk
+# nets afresh (see NETS FOR THE ROUTER), which moves the clocks by a few tens of picoseconds, so a
+# round can leave a setup miss that the round before did not have.
 proc database {round} {
   expr {$round == 0 ? "route" : "eco_round$round"}
 }
@@ -29,7 +33,8 @@ proc read_text {path} {
 proc round_runs {round} {
   if {$round <= 1} { return 1 }
   set previous [expr {$round - 1}]
-  return [regexp -line {^extracted hold fails} [read_text $::build/reports/eco_round$previous.txt]]
+  return [regexp -line {^extracted (hold|setup) fails|^electrical violations remain|^open nets remain} \
+    [read_text $::build/reports/eco_round$previous.txt]]
 }
 
 # The round's database exists only if this round routed, because make removes it first.
@@ -256,16 +261,32 @@ if {$step eq "repair"} {
   set previous [expr {$round - 1}]
   set input [expr {$mode eq "func" ? [database $previous] : "eco_round${round}_func"}]
   set output eco_round${round}_$mode
-  set failing [dict create setup 0 hold 0 electrical 0]
+  set failing [dict create setup 0 hold 0 electrical 0 open 0]
   foreach check_corner {slow fast} {
     set figures [read_check $previous $mode $check_corner]
-    foreach key {setup hold electrical} {
+    foreach key {setup hold electrical open} {
       dict set failing $key [expr {max([dict get $failing $key], [dict get $figures $key])}]
     }
   }
+  # Drivers whose extracted net missed a pin in any check of the round before: their nets are
+  # routed again.
+  set open_drivers {}
+  foreach check_mode {func shift} {
+    foreach check_corner {slow fast} {
+      set text [read_text $build/reports/eco_round${previous}_${check_mode}_$check_corner.txt]
+      if {![regexp {\ndrivers whose extracted net misses a pin\n((?:  [^\n]*\n?)+)} $text -> listed]} continue
+      foreach line [split [string trimright $listed] \n] {
+        set driver [string trim $line]
+        if {$driver ni $open_drivers} { lappend open_drivers $driver }
+      }
+    }
+  }
+  if {[llength $open_drivers] < [dict get $failing open]} {
+    error "the checks of round $previous count [dict get $failing open] open nets but list [llength $open_drivers] drivers"
+  }
   set compare_path $build/reports/eco_round${round}_compare.txt
   set compare [open $compare_path [expr {$mode eq "func" ? "w" : "a"}]]
-  if {![dict get $failing hold] && ![dict get $failing setup] && ![dict get $failing electrical]} {
+  if {![dict get $failing hold] && ![dict get $failing setup] && ![dict get $failing electrical] && ![llength $open_drivers]} {
     puts $compare "$mode mode: no hold repair, nothing fails on the extracted wires of [database $previous]\n"
     close $compare
     file copy -force $build/$input.odb $build/$output.odb
@@ -326,9 +347,11 @@ if {$step eq "repair"} {
   }
   # Setup repair takes the worst tenth of the failing endpoints in four passes at most, because the
   # detours of r06 left thousands failing and an unbounded repair does not end in a session. It
-  # removes no buffer, so the hold buffers of earlier rounds stay.
+  # removes no buffer, so the hold buffers of earlier rounds stay. It repairs to a margin, because
+  # the clock trunks that this round routes again move the clocks: on r08a's first round a second
+  # round cost one merge skid register 0.031 ns of capture clock (build/r08e).
   if {[dict get $failing setup]} {
-    repair_timing -setup -setup_margin 0.0 -repair_tns 10 -max_passes 4 -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -max_passes 4 -skip_buffer_removal
     lappend repairs setup
   }
   unset_dont_use $register_cells
@@ -455,6 +478,15 @@ if {$step eq "repair"} {
     dict set touched [$net getName] $net
     incr rule_nets
   }
+  set open_nets 0
+  foreach driver $open_drivers {
+    set pin [get_pins -quiet $driver]
+    if {![llength $pin]} { set pin [get_ports -quiet $driver] }
+    if {![llength $pin]} { error "open net's driver $driver is not in [database $previous]" }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set touched [$net getName] $net
+    incr open_nets
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -466,7 +498,7 @@ if {$step eq "repair"} {
   global_connect
 
   set report [open $build/reports/${output}_changes.txt w]
-  puts $report "[llength $changed] cells added or resized, [dict size $touched] nets unrouted for the router ($rule_nets with the clock_trunk rule)"
+  puts $report "[llength $changed] cells added or resized, [dict size $touched] nets unrouted for the router ($rule_nets with the clock_trunk rule, $open_nets open in the round before)"
   puts $report "repairs: [expr {[llength $repairs] ? [join $repairs {, }] : {none}}]"
   puts $report "$delay_cells delay cells ($delay_cell) where repair_timing -hold left a miss in the session or in the check, $removed cells removed"
   puts $report "legalized [expr {$legalized ? {with unchanged cells locked} : {with every cell free}}]"
@@ -493,13 +525,15 @@ proc count_markers {path} {
 if {$step eq "route"} {
   if {$round == 0 || ![round_runs $round]} { exit }
   set changed 0
+  set reopened 0
   foreach repair_mode {func shift} {
     set text [read_text $build/reports/eco_round${round}_${repair_mode}_changes.txt]
     if {![regexp {^(\d+) cells added or resized} $text -> count]} { error "no cell count in eco_round${round}_${repair_mode}_changes.txt" }
     incr changed $count
+    if {[regexp {(\d+) open in the round before} $text -> count]} { incr reopened $count }
   }
-  if {!$changed} {
-    puts "round $round changed no cell, so nothing is routed"
+  if {!$changed && !$reopened} {
+    puts "round $round changed no cell and found no open net, so nothing is routed"
     exit
   }
   foreach lib $slow_libs { read_liberty $lib }
@@ -633,6 +667,7 @@ if {$step eq "check"} {
 proc check_rows {round} {
   set rows {}
   set failing 0
+  set setup_failing 0
   set open 0
   set electrical 0
   lappend rows [format "%-6s %-6s %10s %8s %10s %8s %10s %10s %5s" mode corner setup_ns failing hold_ns failing port_hold electrical open]
@@ -643,11 +678,12 @@ proc check_rows {round} {
         [dict get $figures setup] [dict get $figures hold_wns] [dict get $figures hold] [dict get $figures ports] \
         [dict get $figures electrical] [dict get $figures open]]
       incr failing [dict get $figures hold]
+      incr setup_failing [dict get $figures setup]
       set open [expr {max($open, [dict get $figures open])}]
       set electrical [expr {max($electrical, [dict get $figures electrical])}]
     }
   }
-  return [list $rows $failing $open $electrical]
+  return [list $rows $failing $open $electrical $setup_failing]
 }
 
 if {$step eq "record"} {
@@ -656,7 +692,7 @@ if {$step eq "record"} {
   if {![round_runs $round]} {
     set text [read_text $build/reports/eco_round$previous.txt]
     if {[regexp -line {^extracted hold met} $text]} {
-      lappend lines "round $round not run: round $previous met hold on its extracted wires"
+      lappend lines "round $round not run: round $previous met setup, hold and the slew and capacitance limits on its extracted wires, with no open net"
     } elseif {[regexp -line {not run} $text]} {
       lappend lines "round $round not run: round $previous was not run"
     } else {
@@ -681,11 +717,11 @@ if {$step eq "record"} {
         regexp -line {^runtime (\d+) s} $text -> value
         incr seconds $value
       } else {
-        lappend lines "route: not run, the repairs changed no cell"
+        lappend lines "route: not run, the repairs changed no cell and no net was open"
       }
     }
     if {[round_routed $round]} {
-      lassign [check_rows $round] rows failing open electrical
+      lassign [check_rows $round] rows failing open electrical setup_failing
       foreach mode {func shift} {
         foreach corner {slow fast} {
           incr seconds [dict get [read_check $round $mode $corner] runtime]
@@ -711,10 +747,14 @@ if {$step eq "record"} {
       } else {
         lappend lines "extracted hold met in both modes at both corners"
       }
-      # Slew and capacitance misses are recorded but start no round of their own. On r08 a second round
-      # repaired 5 cells and left 5 of the 6 pins, which repair_design does not see on its wires.
+      if {$setup_failing} {
+        lappend lines "extracted setup fails at $setup_failing endpoints over the four checks"
+      }
       if {$electrical} {
         lappend lines "electrical violations remain at up to $electrical pins in a check"
+      }
+      if {$open} {
+        lappend lines "open nets remain: $open in a check"
       }
       lappend lines "database [database $round].odb [lindex [exec sha256sum $build/[database $round].odb] 0]"
     }
@@ -727,7 +767,7 @@ if {$step eq "record"} {
 }
 
 # RESULT
-# eco.odb is the last round that routed. The summary names the endpoints that still fail hold there.
+# eco.odb is the last round that routed. The summary names what still fails there.
 if {$step eq "finish"} {
   set rounds [setting ECO_ROUNDS 4]
   set last 0
@@ -740,9 +780,12 @@ if {$step eq "finish"} {
   file copy -force $build/[database $last].odb $build/eco.odb
   file mtime $build/eco.odb [clock seconds]
 
-  lassign [check_rows $last] rows failing open electrical
+  lassign [check_rows $last] rows failing open electrical setup_failing
   if {$electrical} {
     lappend lines "eco.odb is [database $last].odb: up to $electrical pins over a slew or capacitance limit in a check"
+  }
+  if {$setup_failing} {
+    lappend lines "eco.odb is [database $last].odb: extracted setup fails at $setup_failing endpoints over the four checks"
   }
   if {!$failing} {
     lappend lines "eco.odb is [database $last].odb: extracted hold met in both modes at both corners"

@@ -149,9 +149,9 @@ route: $(BUILD)/route.odb
 # ECO
 # Rounds of repair on extracted wires. Round 0 extracts and times the routed database. Round 1
 # repairs what fails there, func mode first, then shift, and routes the nets that the repairs opened.
-# Each later round does the same on the result of the round before while its extracted hold still
-# fails, and is recorded as not run once it is met. eco.odb is the last round that routed, and
-# reports/eco.txt says what still fails there.
+# Each later round does the same on the result of the round before while its extracted wires still
+# fail setup, hold or a slew or capacitance limit, or a net is open, and is recorded as not run once
+# nothing fails. eco.odb is the last round that routed, and reports/eco.txt says what still fails there.
 ECO_SCRIPTS = flow/eco.tcl flow/extraction.tcl flow/slack.tcl flow/corners.tcl flow/kit.tcl $(SDC_FILES)
 # The first repair and three more.
 ECO_ROUNDS = 4
