@@ -10,11 +10,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set rams [channel_rams $block]
-set early 0
 
 # TREE PARTS
-# The muxes, the root inverters, the register leaves and the SRAM clock pins, which the tree step
-# left unconnected, are found again by name.
+# The muxes, the root inverters and the SRAM clock pins, which the tree step left unconnected, are
+# found again by name.
 set muxes {}
 set roots {}
 foreach domain {smp core reg} {
@@ -23,12 +22,6 @@ foreach domain {smp core reg} {
   if {$mux eq "NULL" || $root eq "NULL"} { error "no clock mux or root inverter for clk_$domain" }
   dict set muxes $domain $mux
   dict set roots $domain [output_net $root]
-}
-set leaf_nets {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clk_(smp|core|reg)_leaf_\w+$} [$inst getName]] && ![string match *_gates* [$inst getName]]} {
-    lappend leaf_nets [output_net $inst]
-  }
 }
 set sram_clocks {}
 dict for {channel inst} $rams {
@@ -60,11 +53,135 @@ proc register_arrivals {net} {
   return $values
 }
 
+# FANOUT
+# A net of the tree that the tree step left over the Liberty fanout limit is split by position, before
+# the balance measures the branches.
+set split 0
+set pending {}
+foreach net [dict values $roots] { lappend pending {*}[tree_nets $net] }
+foreach net $pending {
+  set loads [loads_of $net]
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -command {apply {{a b} { expr {[lindex [center $a] 0] - [lindex [center $b] 0]} }}} $loads]
+  set size [expr {int(ceil([llength $loads] / double(min(8, int(ceil([llength $loads] / 8.0))))))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    if {[llength $group] < 2} continue
+    lassign [mean_point [lmap iterm $group { center $iterm }]] x y
+    set name "clock_split_[incr split]"
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $group { sta_pin $iterm }] \
+      -buffer_name $name -net_name ${name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+detailed_placement -max_displacement {600 600}
+estimate_parasitics -placement
+
+
 # BRANCH BALANCE
 # The local trees differ in depth with their sink counts, and a gated branch adds the tree to its
-# gate, the gate and the tree behind it. Each domain's branches are brought to one arrival, the latest
-# of its register leaves. A clock gate whose registers come later than that is moved to an earlier
-# net of the tree, and every branch that comes early takes small buffers at its input.
+# gate, the gate and the tree behind it: on r07's placement the gated branches came 0.4 to 0.6 ns
+# after the register leaves. Each domain's branches are brought to one target arrival. A register
+# leaf takes 16x buffers after its 16x inverter, on the net to its local tree, and a gate takes small
+# buffers in front of its clock pin. Neither changes the load on the H-tree above it: buffers put in
+# front of the leaves' inverters (r08) unloaded the H-tree nodes, made every branch below them
+# earlier, and the balance then overshot by 0.5 to 1.1 ns. The target is the 95th percentile of the
+# branches, not the latest, because the latest sink sets the insertion: balanced to the latest
+# branch, r07's tree read 3.30 ns. The few gates later than the target move to an earlier net.
+
+# Arrivals of the registers that a net reaches through buffers only: a leaf's own registers, without
+# those of a gate that hangs below it.
+proc buffered_arrivals {net} {
+  set values {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      # The tree builder leaves buffers with no output as dummy loads.
+      set output [output_net $inst]
+      if {$output ne "NULL"} { lappend values {*}[buffered_arrivals $output] }
+    } elseif {$master ne "sg13g2_slgcp_1"} {
+      set value [arrival [sta_pin $iterm]]
+      if {$value ne "INF"} { lappend values $value }
+    }
+  }
+  return $values
+}
+
+proc branches {domain} {
+  set found {}
+  foreach inst $::leaf_insts($domain) {
+    set values [buffered_arrivals [output_net $inst]]
+    if {![llength $values]} continue
+    lappend found [list leaf $inst [median $values]]
+  }
+  foreach inst $::gate_insts($domain) {
+    set values [register_arrivals [[$inst findITerm GCLK] getNet]]
+    if {![llength $values]} continue
+    lappend found [list gate $inst [median $values]]
+  }
+  return $found
+}
+
+# The last balance buffer below a leaf inverter, or the inverter itself.
+proc chain_end {inst} {
+  while 1 {
+    set loads [loads_of [output_net $inst]]
+    if {[llength $loads] != 1} { return $inst }
+    set next [[lindex $loads 0] getInst]
+    if {![string match clk_*_balance_* [$next getName]]} { return $inst }
+    set inst $next
+  }
+}
+
+proc inst_location {iterm} {
+  lassign [center $iterm] x y
+  list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+}
+
+proc delay_leaf {domain inst count} {
+  set location [inst_location [$inst findITerm A]]
+  for {set index 1} {$index <= $count} {incr index} {
+    set last [chain_end $inst]
+    set name "clk_${domain}_balance_[incr ::delayed($domain)]"
+    set net [get_nets -of_objects [get_pins "[$last getName]/[expr {[string match *_inv_* [[$last getMaster] getName]] ? {Y} : {X}}]"]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name $net] -buffer_name $name -net_name ${name}_net -location $location
+  }
+}
+
+proc delay_gate {domain inst count} {
+  set clock [$inst findITerm CLK]
+  set location [inst_location $clock]
+  for {set index 1} {$index <= $count} {incr index} {
+    set name "clk_${domain}_balance_[incr ::delayed($domain)]"
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [sta_pin $clock]] -buffer_name $name -net_name ${name}_net \
+      -location $location
+  }
+}
+
+# A branch that came out later than the target by more than half a buffer loses its last balance
+# buffer: the one after the leaf's chain, or the one in front of the gate.
+proc trim_branch {kind inst} {
+  if {$kind eq "leaf"} {
+    set last [chain_end $inst]
+    if {$last eq $inst} { return 0 }
+  } else {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set last [$driver getInst]
+    if {![string match clk_*_balance_* [$last getName]]} { return 0 }
+  }
+  # By hand: remove_buffers took the whole chain here (r07's placement, two leaves left 0.5 ns early).
+  set input [[$last findITerm A] getNet]
+  set output [[$last findITerm X] getNet]
+  foreach iterm [loads_of $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $output
+  return 1
+}
+
 # Every net of a domain's tree above the gates, with the number of inversions from the mux, which
 # must be even wherever a sink is moved.
 proc net_parities {domain} {
@@ -84,38 +201,28 @@ proc net_parities {domain} {
   return $found
 }
 
-proc branches {domain} {
-  set nets [net_parities $domain]
-  set found {}
-  foreach net $::leaf_nets {
-    if {![dict exists $nets [$net getName]]} continue
-    set values [register_arrivals $net]
-    if {![llength $values]} continue
-    set driver [[$net getFirstOutput] getInst]
-    lappend found [list leaf [$driver findITerm A] [median $values] 0.0]
-  }
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    set clock [$inst findITerm CLK]
-    if {[$clock getNet] eq "NULL" || ![dict exists $nets [[$clock getNet] getName]]} continue
-    set values [register_arrivals [[$inst findITerm GCLK] getNet]]
-    if {![llength $values]} continue
-    set value [median $values]
-    lappend found [list gate $clock $value [expr {$value - [arrival [sta_pin $clock]]}]]
-  }
-  return $found
-}
-
-proc retap {iterm target spread} {
+# A late gate moves to the even net of its domain, within 400 um and with room under the fanout
+# limit, whose arrival with the wire and the gate's own lag brings its registers nearest the target
+# without passing it; further off, it takes a buffer of its own from such a net.
+proc retap {domain inst target} {
+  set iterm [$inst findITerm CLK]
+  set values [register_arrivals [[$inst findITerm GCLK] getNet]]
+  set spread [expr {[median $values] - [arrival [sta_pin $iterm]]}]
   lassign [center $iterm] pin_x pin_y
+  set own [$iterm getNet]
   set near ""
   set far ""
-  dict for {name parity} $::parity_cache {
+  dict for {name parity} [net_parities $domain] {
     if {$parity} continue
     set net [$::block findNet $name]
+    if {$net eq $own} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^sg13g2_(buf_(4|8|16)|inv_(8|16))$} [[[$driver getInst] getMaster] getName]]} continue
     if {[llength [loads_of $net]] >= 7} continue
+    # Nets below a leaf's inverter are delayed with the leaf later on.
+    set driver_name [[$driver getInst] getName]
+    if {[regexp {^clk_(smp|core|reg)_(leaf_\w+|balance_\d+)$} $driver_name] && ![string match *_gates* $driver_name]} continue
+    if {[string match clkbuf_* $driver_name]} continue
     lassign [center $driver] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance > 900 * $::dbu} continue
@@ -125,7 +232,6 @@ proc retap {iterm target spread} {
     if {$distance <= 400 * $::dbu && $expected <= $target + 0.02} {
       if {$near eq "" || $target - $expected < [lindex $near 0]} { set near [list [expr {$target - $expected}] $net] }
     }
-    # Further off, a buffer of its own at the gate carries the clock over the distance.
     set expected [expr {$expected + 0.12}]
     if {$expected <= $target + 0.02} {
       if {$far eq "" || $target - $expected < [lindex $far 0]} { set far [list [expr {$target - $expected}] $net] }
@@ -137,7 +243,7 @@ proc retap {iterm target spread} {
     return 1
   }
   if {$far eq ""} { return 0 }
-  set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_8] clk_${::balance_domain}_early_[incr ::early]]
+  set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_8] clk_${domain}_early_[incr ::early]]
   [$buffer findITerm A] connect [lindex $far 1]
   set output [odb::dbNet_create $::block [$buffer getName]_net]
   [$buffer findITerm X] connect $output
@@ -150,59 +256,118 @@ proc retap {iterm target spread} {
 }
 
 set balance_report [open $build/reports/cts_balance.txt w]
-proc delay_branch {domain iterm count master} {
-  lassign [center $iterm] x y
-  for {set index 1} {$index <= $count} {incr index} {
-    set name "clk_${domain}_balance_[incr ::delayed($domain)]"
-    insert_buffer -buffer_cell $master -load_pins [list [sta_pin $iterm]] \
-      -buffer_name $name -net_name ${name}_net -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+set early 0
+foreach domain {smp core reg} {
+  set root [dict get $roots $domain]
+  set leaf_insts($domain) {}
+  set gate_insts($domain) {}
+  foreach net [tree_nets $root 0] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[regexp {^clk_(smp|core|reg)_leaf_\w+$} [$inst getName]] && ![string match *_gates* [$inst getName]]} {
+      lappend leaf_insts($domain) $inst
+    }
+    foreach iterm [loads_of $net] {
+      set load [$iterm getInst]
+      if {[[$load getMaster] getName] eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} { lappend gate_insts($domain) $load }
+    }
   }
 }
-
-# A round inserts no more buffers than the branch's lag over the largest delay a buffer gave here
-# (0.16 ns before a leaf's 16x inverter, 0.11 ns before a gate), so that no branch overshoots, and
-# four rounds close the rest. clk_reg's whole tree is short, so its register leaf waits for its gates.
-foreach domain {smp core reg} {
-  set balance_domain $domain
-  set delayed($domain) 0
-  set found [branches $domain]
-  if {![llength $found]} { error "clk_$domain has no branches to balance" }
-  set kinds [expr {$domain eq "reg" ? {leaf gate} : {leaf}}]
-  set target [tcl::mathfunc::max {*}[lmap branch $found { expr {[lindex $branch 0] in $kinds ? [lindex $branch 2] : [continue]} }]]
-  set moved 0
-  for {set round 1} {$round <= 4} {incr round} {
+# A round inserts no more buffers than the branch's lag over 0.2 ns, more than a 16x buffer after a
+# leaf (0.14 ns) or a 2x buffer before a gate (0.12 ns) gave here, so that no branch overshoots, and
+# later rounds close the rest. A branch that ends more than 0.08 ns late loses its last buffer.
+proc balance_rounds {domain target limit} {
+  set rounds 0
+  for {set round 1} {$round <= $limit} {incr round} {
     set inserted 0
-    set parity_cache [net_parities $domain]
     foreach branch [branches $domain] {
-      lassign $branch kind iterm value spread
-      if {$kind eq "gate" && $value > $target + 0.04 && [retap $iterm $target $spread]} {
-        incr moved
-        incr inserted
-      }
-    }
-    estimate_parasitics -placement
-    foreach branch [branches $domain] {
-      lassign $branch kind iterm value spread
+      lassign $branch kind inst value
       set lag [expr {$target - $value}]
-      if {$lag < 0.05} continue
-      set largest [expr {$kind eq "leaf" ? 0.16 : 0.11}]
-      set count [expr {max(1, int(floor($lag / $largest)))}]
-      delay_branch $domain $iterm $count [expr {$kind eq "leaf" ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+      if {$lag < 0.06} continue
+      set count [expr {max(1, int(floor($lag / 0.2)))}]
+      if {$kind eq "leaf"} {
+        delay_leaf $domain $inst $count
+      } else {
+        delay_gate $domain $inst $count
+      }
       incr inserted $count
     }
     if {!$inserted} break
+    set rounds $round
     detailed_placement -max_displacement {600 600}
     estimate_parasitics -placement
   }
+  set trimmed 0
+  foreach branch [branches $domain] {
+    lassign $branch kind inst value
+    if {$value > $target + 0.08} { incr trimmed [trim_branch $kind $inst] }
+  }
+  if {$trimmed} {
+    detailed_placement -max_displacement {600 600}
+    estimate_parasitics -placement
+  }
+  return [list $rounds $trimmed]
+}
+
+set targets [dict create]
+foreach domain {smp core reg} {
+  set delayed($domain) 0
+  set found [branches $domain]
+  if {![llength $found]} { error "clk_$domain has no branches to balance" }
+  set before [lsort -real [lmap branch $found { lindex $branch 2 }]]
+  set target [lindex $before [expr {int(floor(0.95 * ([llength $before] - 1)))}]]
+  dict set targets $domain $target
+  set moved 0
+  foreach branch $found {
+    lassign $branch kind inst value
+    if {$kind eq "gate" && $value > $target + 0.04 && [retap $domain $inst $target]} { incr moved }
+  }
+  if {$moved} {
+    detailed_placement -max_displacement {600 600}
+    estimate_parasitics -placement
+  }
+  lassign [balance_rounds $domain $target 8] rounds trimmed
   set after [lsort -real [lmap branch [branches $domain] { lindex $branch 2 }]]
-  puts $balance_report [format "clk_%-5s target %6.3f ns, %3d gates moved earlier, %4d balance buffers, branches %6.3f to %6.3f ns" \
-    $domain $target $moved $delayed($domain) [lindex $after 0] [lindex $after end]]
+  puts $balance_report [format "clk_%-5s target %6.3f ns (95th percentile of %d branches), %d gates moved earlier, %4d balance buffers in %d rounds, %d trimmed" \
+    $domain $target [llength $before] $moved $delayed($domain) $rounds $trimmed]
+  puts $balance_report [format "          branches %6.3f to %6.3f ns before, %6.3f to %6.3f ns after" \
+    [lindex $before 0] [lindex $before end] [lindex $after 0] [lindex $after end]]
+  flush $balance_report
+}
+
+# EARLY REGISTERS
+# A few registers sit higher in their local tree than the rest of their branch and arrive 0.1 to
+# 0.2 ns before it (r07's placement: 13 in clk_smp). Each register more than 0.1 ns ahead of its
+# domain's target takes a 2x buffer at its clock pin, twice at most, so that the earliest register,
+# from which the SRAM taps are timed, is one of the bulk.
+foreach domain {smp core reg} {
+  set target [dict get $targets $domain]
+  set count 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set inserted 0
+    foreach iterm [tree_sinks [dict get $roots $domain]] {
+      set value [arrival [sta_pin $iterm]]
+      if {$value eq "INF" || $value >= $target - 0.1} continue
+      set name "clk_${domain}_balance_[incr delayed($domain)]"
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [sta_pin $iterm]] -buffer_name $name -net_name ${name}_net \
+        -location [inst_location $iterm]
+      incr inserted
+    }
+    if {!$inserted} break
+    incr count $inserted
+    detailed_placement -max_displacement {600 600}
+    estimate_parasitics -placement
+  }
+  puts $balance_report [format "clk_%-5s %d buffers at registers more than 0.1 ns ahead of the target" $domain $count]
 }
 
 # SRAM TAPS
 # Each SRAM clock pin joins the net of its own domain's tree whose arrival comes nearest to the
 # domain's earliest register less the lead. Only free nets with room under the fanout limit are
-# taken, within 500 um of the pin or else the nearest 20.
+# taken, within 500 um of the pin or else the nearest 20. The first pass prices the wire to the pin
+# at 0.05 ns per 100 um. The pins' arrivals are then measured, a line is fitted to what the taps cost
+# over their distance, and a second pass chooses again with that line.
 set sram_lead [setting SRAM_CLOCK_LEAD 0.2]
 set earliest {}
 foreach domain {smp core} {
@@ -211,65 +376,127 @@ foreach domain {smp core} {
   dict set earliest $domain [tcl::mathfunc::min {*}$values]
 }
 set parities [dict create smp [net_parities smp] core [net_parities core]]
-set tap_report [open $build/reports/cts_sram_taps.txt w]
-puts $tap_report [format "%-48s %-6s %-52s %9s %9s" sram pin net earliest_ns tap_ns]
-foreach iterm $sram_clocks {
-  set pin_name [[$iterm getMTerm] getName]
-  set domain [expr {$pin_name eq "A_CLK" ? "smp" : "core"}]
-  set target [expr {[dict get $earliest $domain] - $sram_lead}]
+
+proc sram_domain {iterm} {
+  expr {[[$iterm getMTerm] getName] eq "A_CLK" ? "smp" : "core"}
+}
+
+proc choose_tap {iterm target offset slope} {
+  set domain [sram_domain $iterm]
   lassign [center $iterm] pin_x pin_y
+  set own [$iterm getNet]
   set candidates {}
-  dict for {name parity} [dict get $parities $domain] {
+  dict for {name parity} [dict get $::parities $domain] {
     if {$parity} continue
-    set net [$block findNet $name]
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} continue
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
-    if {[llength [loads_of $net]] >= 8} continue
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_(8|16)$} [[[$driver getInst] getMaster] getName]]} continue
+    if {$net ne $own && [llength [loads_of $net]] >= 8} continue
+    # An SRAM clock pin on a net that feeds clock gates makes them late (r07's placement: two gates
+    # 0.1 ns late behind a 2x balance buffer that also took an SRAM pin).
+    if {[llength [lmap load [loads_of $net] { expr {[[[$load getInst] getMaster] getName] eq "sg13g2_slgcp_1" ? 1 : [continue]} }]]} continue
     lassign [center $driver] x y
     lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net $driver]
   }
   set best ""
   set candidates [lsort -integer -index 0 $candidates]
-  set reach [expr {max(500 * $dbu, [lindex $candidates [expr {min(19, [llength $candidates] - 1)}] 0])}]
+  set reach [expr {max(500 * $::dbu, [lindex $candidates [expr {min(19, [llength $candidates] - 1)}] 0])}]
   foreach candidate $candidates {
     if {[lindex $candidate 0] > $reach} break
     lassign $candidate distance net driver
     set tap [arrival [sta_pin $driver]]
     if {$tap eq "INF"} continue
-    # A wire to the pin costs about 0.05 ns per 100 um on top of the tap.
-    set cost [expr {abs($tap + 0.05 * $distance / (100.0 * $dbu) - $target)}]
-    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $tap] }
+    set cost [expr {abs($tap + $offset + $slope * $distance / (100.0 * $::dbu) - $target)}]
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $tap $distance] }
   }
-  if {$best eq ""} { error "no tap for [[$iterm getInst] getName]/$pin_name" }
-  lassign $best cost net tap
-  $iterm connect $net
-  puts $tap_report [format "%-48s %-6s %-52s %9.3f %9.3f" [[$iterm getInst] getName] $pin_name [$net getName] \
-    [dict get $earliest $domain] $tap]
+  if {$best eq ""} { error "no tap for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  lassign $best cost net tap distance
+  if {$net ne $own} {
+    if {$own ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+  }
+  return [list $net $tap $distance]
+}
+
+set tap_report [open $build/reports/cts_sram_taps.txt w]
+set offset 0.0
+set slope 0.05
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set chosen {}
+  foreach iterm $sram_clocks {
+    set target [expr {[dict get $earliest [sram_domain $iterm]] - $sram_lead}]
+    lappend chosen [list $iterm $target {*}[choose_tap $iterm $target $offset $slope]]
+  }
+  estimate_parasitics -placement
+  puts $tap_report "pass $pass: wire to the pin priced at $offset ns and [format %.4f $slope] ns per 100 um"
+  puts $tap_report [format "%-48s %-6s %-52s %9s %9s %9s %9s" sram pin net target_ns tap_ns distance measured_ns]
+  set points {}
+  foreach item $chosen {
+    lassign $item iterm target net tap distance
+    set measured [arrival [sta_pin $iterm]]
+    puts $tap_report [format "%-48s %-6s %-52s %9.3f %9.3f %9.1f %9.3f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [$net getName] $target $tap [expr {$distance / double($dbu)}] $measured]
+    lappend points [list [expr {$distance / (100.0 * $dbu)}] [expr {$measured - $tap}]]
+  }
+  # Least squares over the pins: measured less tap against the distance in 100 um.
+  set n [llength $points]
+  set sx 0.0; set sy 0.0; set sxx 0.0; set sxy 0.0
+  foreach point $points {
+    lassign $point x y
+    set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+    set sxx [expr {$sxx + $x * $x}]; set sxy [expr {$sxy + $x * $y}]
+  }
+  set denominator [expr {$n * $sxx - $sx * $sx}]
+  if {abs($denominator) > 1e-9} {
+    set slope [expr {max(0.0, ($n * $sxy - $sx * $sy) / $denominator)}]
+    set offset [expr {($sy - $slope * $sx) / $n}]
+  } else {
+    set slope 0.0
+    set offset [expr {$sy / $n}]
+  }
 }
 close $tap_report
 
-# FANOUT
-# A net that the taps or the balance left over the Liberty fanout limit is split by position.
-estimate_parasitics -placement
-set split 0
-set pending {}
-foreach net [dict values $roots] { lappend pending {*}[tree_nets $net] }
-foreach net $pending {
-  set loads [loads_of $net]
-  if {[llength $loads] <= 8} continue
-  set loads [lsort -command {apply {{a b} { expr {[lindex [center $a] 0] - [lindex [center $b] 0]} }}} $loads]
-  set size [expr {int(ceil([llength $loads] / double(min(8, int(ceil([llength $loads] / 8.0))))))}]
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
-    if {[llength $group] < 2} continue
-    lassign [mean_point [lmap iterm $group { center $iterm }]] x y
-    set name "clock_split_[incr split]"
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $group { sta_pin $iterm }] \
-      -buffer_name $name -net_name ${name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  }
+# TOUCH-UP
+# The SRAM pins load the nets they join, so the branches are measured once more and brought back to
+# their targets in two rounds at most.
+foreach domain {smp core reg} {
+  set count $delayed($domain)
+  lassign [balance_rounds $domain [dict get $targets $domain] 2] rounds trimmed
+  set after [lsort -real [lmap branch [branches $domain] { lindex $branch 2 }]]
+  puts $balance_report [format "clk_%-5s after the SRAM taps: %d more balance buffers, %d trimmed, branches %6.3f to %6.3f ns" \
+    $domain [expr {$delayed($domain) - $count}] $trimmed [lindex $after 0] [lindex $after end]]
 }
+# An SRAM clock pin that came more than 0.06 ns ahead of its tap target, because no free net nearby
+# arrives late enough, takes 4x buffers in front of the pin, as a gate does, in two rounds at most.
+set sram_buffers 0
+for {set round 1} {$round <= 2} {incr round} {
+  set inserted 0
+  foreach iterm $sram_clocks {
+    set domain [sram_domain $iterm]
+    set lag [expr {[dict get $earliest $domain] - $sram_lead - [arrival [sta_pin $iterm]]}]
+    if {$lag < 0.06} continue
+    set count [expr {max(1, int(floor($lag / 0.2)))}]
+    for {set index 1} {$index <= $count} {incr index} {
+      set name "clk_${domain}_balance_[incr delayed($domain)]"
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta_pin $iterm]] -buffer_name $name -net_name ${name}_net \
+        -location [inst_location $iterm]
+    }
+    incr inserted $count
+  }
+  if {!$inserted} break
+  incr sram_buffers $inserted
+  detailed_placement -max_displacement {600 600}
+  estimate_parasitics -placement
+}
+set values [lmap iterm $sram_clocks { format %.3f [arrival [sta_pin $iterm]] }]
+puts $balance_report "SRAM clock pins: $sram_buffers buffers in front of pins ahead of their targets, arrivals $values ns"
 puts $balance_report "fanout splits: $split"
 close $balance_report
+foreach net [concat {*}[lmap root [dict values $roots] { tree_nets $root }]] {
+  if {[llength [loads_of $net]] > 8} { error "clock net [$net getName] has [llength [loads_of $net]] loads after the balance" }
+}
 
 detailed_placement -max_displacement {600 600}
 save_stage cts_tree
