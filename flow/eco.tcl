@@ -133,6 +133,18 @@ proc electrical_violators {} {
   if {[llength $violators] != $count} {
     error "read [llength $violators] electrical violators from report_check_types, the timer counts $count"
   }
+  # The timer's lists and counts leave out a pin whose slack is within its rounding tolerance of
+  # zero, which sign-off fails (see the check step). Such a pin is the worst of its check.
+  foreach check {slew capacitance} {
+    if {[llength [lsearch -all -index 1 $violators $check]] || [sta::max_${check}_check_slack_limit] >= 0} continue
+    sta::redirect_string_begin
+    report_check_types -max_$check -no_line_splits
+    set text [sta::redirect_string_end]
+    if {![regexp {\n(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $text -> pin_name]} {
+      error "max $check slack is under zero, but report_check_types names no violated pin"
+    }
+    lappend violators [list $pin_name $check]
+  }
   return $violators
 }
 
@@ -340,8 +352,11 @@ if {$step eq "repair"} {
   set register_cells {sg13g2_df* sg13g2_sdf* sg13g2_dlh* sg13g2_dll*}
   set_dont_use $register_cells
   set electrical_actions {}
+  # Repair runs to 2% inside the limits: the SRAM read outputs each drive seven registers and seven
+  # antenna diodes at about 64 fF against 64 fF, and on r08f the rounds found them one at a time,
+  # as each in turn became the worst pin of its check.
   if {[dict get $failing electrical]} {
-    repair_design
+    repair_design -slew_margin 2 -cap_margin 2
     lappend repairs electrical
     set electrical_actions [repair_electrical $round $mode [concat $dont_use $register_cells]]
   }
@@ -630,8 +645,13 @@ if {$step eq "check"} {
     if {[get_property $path_end slack] < 0} { incr setup_failing }
   }
   # Fanout is left out of the count: sta::max_fanout_violation_count crashes on this database.
+  # The timer counts no pin whose slack is within its rounding tolerance of zero: on r08f it counted
+  # none while SRAM 5's B_DOUT[27] drove 64.36 fF against 64 fF, which sign-off fails. A check whose
+  # worst slack is under zero counts one pin at least.
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
+  if {!$slew && [sta::max_slew_check_slack_limit] < 0} { set slew 1 }
+  if {!$capacitance && [sta::max_capacitance_check_slack_limit] < 0} { set capacitance 1 }
 
   set report [open $path a]
   puts $report ""
