@@ -520,11 +520,19 @@ such a spread-out net every 200 um and took up to 1.5 ns to reach the gates.
 Skew is allocated, not left to the tree builder:
 
 - Each domain's branches (register leaves and clock gates) are brought to one
-  arrival, the latest of its register leaves. A gate whose registers come later
-  is moved to an earlier net of its tree, and a branch that comes early takes
-  buffers at its input.
-- Each domain's SRAM clock pins form one early group, tapped from the tree net
-  whose arrival is nearest 0.2 ns ahead of the domain's earliest register.
+  target arrival, the 95th percentile of the branches, so that the latest sink,
+  which sets the insertion, stays where it is. A register leaf takes 16x buffers
+  after its 16x inverter, on the net to its local tree, and a gate takes 2x
+  buffers in front of its clock pin; neither changes the load on the H-tree
+  above it. A gate later than the target moves to an earlier net of its tree.
+  The balance runs in rounds of at most the branch's lag over 0.2 ns, and a
+  branch that ends more than 0.08 ns late loses its last buffer.
+- A register more than 0.1 ns ahead of its domain's target takes a 2x buffer at
+  its clock pin.
+- Each domain's SRAM clock pins form one early group, tapped from the 8x or 16x
+  net that feeds no clock gate and whose arrival, with the wire priced by a line
+  fitted to a first pass, is nearest 0.2 ns ahead of the domain's earliest
+  register. A pin still more than 0.06 ns early takes 4x buffers in front of it.
 - The page-port registers get no early branch, because the port budgets count
   from the mean arrival of clk_core at the block's registers.
 
@@ -543,14 +551,20 @@ local tree                                 0.5 ns    0.76 to 0.86 ns     0.98 to
 sum, clk_smp / clk_core                    2.3 ns    2.78 / 2.82 ns      2.35 / 2.42 ns
 =========================================  ========  ==================  ==================
 
-The placement estimate takes every clock wire at 2.49 ohm/um, while the trunks
-and the H-tree run at double width on Metal3 to Metal5, so the tree step reads
-the insertion about 0.4 ns later than the final layout does.
-The tree misses the 2.45 ns and 0.45 ns gate before routing and the 0.6 ns skew
-limit on the final layout at the slow corner (0.987 ns in clk_smp, 1.068 ns in
-clk_core), because a gated register still arrives 0.4 to 0.6 ns after an
-ungated one. Balancing every branch to the latest one by buffers at the branch
-inputs did not converge (``runs/r08_connected_route.rst``).
+The tree step reads the insertion about 0.4 ns later than the final layout
+does. The clock wire estimate is not the cause: taking the clock wires at
+Metal4's values instead of the platform's 2.49 ohm/um moved r07's figures by
+under 0.01 ns (``runs/r09_clock_balance.rst``).
+r07's tree, which balanced only the register leaves, missed the 2.45 ns and
+0.45 ns gate before routing and the 0.6 ns skew limit on the final layout at the
+slow corner (0.987 ns in clk_smp, 1.068 ns in clk_core), because a gated
+register arrived 0.4 to 0.6 ns after an ungated one. Balancing every branch to
+the latest one by buffers at the branch inputs did not converge
+(``runs/r08_connected_route.rst``). The balance above, on r07's placement, reads
+0.489 and 0.437 ns of skew and 2.882 and 2.823 ns of insertion after the tree
+(``runs/r09_clock_balance.rst``): clk_core meets the skew gate, clk_smp misses
+it by 0.039 ns, and both miss the insertion gate, whose estimate reads about
+0.4 ns later than the final layout for a cause not found.
 
 The SRAM input hold is 1.04 ns (A_DIN) and up to 0.97 ns (addresses) at the slow
 corner, and about 0.43 ns at the fast one, while a flop's clock-to-output is

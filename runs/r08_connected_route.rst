@@ -164,6 +164,49 @@ merge skid register, whose launch clock moved +0.018 ns and capture clock
 -0.031 ns when the round routed the 33 trunk-rule nets again. That round was
 not signed off.
 
+Rounds 4 to 6 and the sign-off of r08f and r08g (build/ecodev2)
+---------------------------------------------------------------
+
+Round 4, on round 3's database (``build/elecdev``) with the ECO that follows
+setup misses too (c257b63): func setup repair resized one cell and the round
+rerouted 36 nets with 0 markers; its checks read setup +0.006 ns, hold
++0.030 ns at fast, 0 electrical and 0 open nets in both modes at both corners
+(1,659 s). Fill and GDS of it are r08f. Its full sign-off run
+(``signoff run signoff/evb.toml -D build=build/r08f -j 6``) passed every item
+but one:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 20 items passed, 368 s
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+           gen_buffer[5].u_sram.u_macro/B_DOUT[27] 64.36 fF (at most 64)
+
+The ECO's check had counted no pin there: in the same session
+``report_check_types`` marks the pin VIOLATED, while
+``sta::max_capacitance_violation_count`` and ``report_check_types -violators``
+leave it out, because its slack (-0.36 fF) lies within the timer's rounding
+tolerance. The check now counts one pin wherever a check's worst slack is under
+zero, and the repair takes that pin (12f7c9e). Round 4's checks, run again,
+found it in func and shift at slow. Round 5 buffered it and, in shift, SRAM 4's
+B_DOUT[14], and left SRAM 1's B_DOUT[6]: the SRAM read outputs each drive seven
+registers and seven antenna diodes at about 64 fF, and each became the worst pin
+of its check in turn. Round 6 ran repair_design with 2% slew and capacitance
+margins, changed 4 cells in each mode (one buffer after SRAM 5's B_DOUT[23]),
+routed 39 nets with 0 markers and left:
+
+.. code-block:: text
+
+   mode   corner   setup_ns  failing    hold_ns  failing  port_hold electrical  open
+   func   slow        0.005        0      0.098        0          0          0     0
+   func   fast        2.047        0      0.033        0          0          0     0
+   shift  slow        0.910        0      0.082        0          0          0     0
+   shift  fast        5.387        0      0.030        0          0          0     0
+
+Fill and GDS of round 6 are r08g. Rounds 2 to 6 were run by hand, step by
+step, from r08a's round 1: round 2 with the script of b385040, round 3 of
+9a01290, round 4 of c257b63, round 5 of 12f7c9e without its repair margins, and
+round 6 of 12f7c9e. No clean make reproduces this chain.
+
 DRC
 ---
 

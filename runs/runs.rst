@@ -99,3 +99,30 @@ standard-cell area; utilization counts cells and macros over the core.
      - 0 (0 of 1,341 long nets detoured)
      - 0 router markers; DRC passes (3 of 3 items in 8,207 s; the SRAM macros are black boxes and density was not checked)
      - 1.457, 52.76%
+   * - r08f
+     - 8737e76, r08a with ECO rounds 2 to 4 by hand (b385040, 9a01290, c257b63)
+     - fill, GDS, full sign-off run (``build/r08f``)
+     - +0.006 / met (extracted, ECO check)
+     - 0
+     - +0.030 (fast, ECO check)
+     - 0 (r08a's route)
+     - 0 router markers
+     - sign-off fails one capacitance pin (SRAM 5 B_DOUT[27], 64.36 fF against 64 fF)
+   * - r08g
+     - 8737e76, r08f with ECO rounds 5 and 6 by hand (12f7c9e)
+     - fill, GDS, full sign-off run, project checks (``build/r08g``)
+     - +0.005 / met (extracted, ECO check)
+     - 0
+     - +0.030 (fast, ECO check)
+     - 0 (r08a's route)
+     - 0 router markers
+     - 52.77%; every project check but clock-final passes
+   * - r09
+     - 8737e76, clean checkout of ecbf6b0 to placement, ac64d4a from the clock tree
+     - clock tree, global route, detailed route running (``build/evb`` of the clean checkout)
+     - -0.172 / +1.857 (global route)
+     - -0.625
+     - +0.026 (global route)
+     - 0 (0 of 1,337 long nets detoured)
+     - running
+     - skew after the tree 0.489 / 0.437 ns, insertion 2.882 / 2.823 ns

@@ -1,0 +1,109 @@
+r09: branch balance behind the leaves and in front of the gates
+===============================================================
+
+RTL 8737e76 at PRE_DEPTH 8, 4 threads. Every experiment starts from r07's built
+tree (``build/r07/cts_built.odb``: r07's placement, which a clean checkout of
+ecbf6b0 reproduced bit for bit, and ``flow/cts.tcl`` of 1ffc680) and runs
+``flow/cts_balance.tcl`` in a scratch copy of the flow (``build/ctsdev``).
+Figures are at the slow corner in func mode on the placement estimate, read by
+a branch listing of ``cts_tree.odb`` (the tree before timing repair) or by
+``scripts/clock_report.py --stage cts`` on ``cts_func.odb`` (after the func
+repair).
+
+The cause
+---------
+
+Before any balance, the branch medians of r07's tree were:
+
+==========  ==================  ==================
+domain      register leaves     clock gates
+==========  ==================  ==================
+clk_smp     16, 1.913-2.353 ns  109, 2.266-2.871 ns
+clk_core    16, 1.532-2.323 ns  144, 2.387-2.778 ns
+==========  ==================  ==================
+
+A gate's own registers lie within 0.06 ns of each other; the skew is between
+branches. r07 balanced the leaves to the latest leaf and left the gates late
+(skew at the tree 1.020 and 1.084 ns). r08's three balances to the latest
+branch put their buffers in front of the leaves' 16x inverters, which unloaded
+the H-tree nodes and moved every branch below them, and overshot.
+
+Experiments
+-----------
+
+=====  ==========================================================  ==========================================
+run    change                                                      result
+=====  ==========================================================  ==========================================
+A      to the latest branch; 16x buffers after a leaf's inverter,  branches 2.814-3.042 / 2.718-2.830 ns;
+       2x buffers in front of a gate's clock pin, lag / 0.14 and   after repair insertion 3.298 / 3.101 ns,
+       lag / 0.12 ns a round                                       skew 0.934 / 0.823 ns (registers 0.599 /
+                                                                   0.472), 509 / 409 buffers
+B      target the 95th percentile of the branches; late gates      branches 2.650-2.786 / 2.598-2.758 ns, but
+       move to earlier nets; lag / 0.2 ns a round; a branch more   104 clk_smp and 22 clk_core registers at
+       than 0.08 ns late loses its last buffer (remove_buffers)    2.12-2.25 ns
+C      the trim by hand instead of remove_buffers                  the same early registers: not the cause
+D      a leaf measured on its own registers (a gate moved below    registers 2.558-2.970 / 2.577-2.966 ns;
+       a leaf had set its median); gates move to no net below a    two gates 0.1 ns late behind a 2x buffer
+       leaf; dummy loads of the tree builder skipped               that also took an SRAM pin
+E      fanout splits before the balance; SRAM taps only on 8x      registers 2.472-2.882 / 2.577-2.823 ns,
+       and 16x nets that feed no gate; a touch-up round after the  SRAM pins 2.187-2.303 / 2.226-2.415 ns
+       taps
+F      registers more than 0.1 ns ahead of the target take a 2x   registers 2.596-2.882 / 2.636-2.823 ns
+       buffer at the pin (13 / 3)                                  (0.286 / 0.187), SRAM pins 2.243-2.572 ns
+G      SRAM pins more than 0.06 ns ahead of their tap target take  see below; committed as ac64d4a
+       4x buffers (5)
+=====  ==========================================================  ==========================================
+
+(clk_smp / clk_core; branch figures from the balance report, register and SRAM
+spans from the branch listing.)
+
+G after repair, ``clock_report.py --stage cts`` (``build/ctsdev/reports/clock_cts_g.txt``):
+
+.. code-block:: text
+
+   mode   corner domain     sinks srams tapped insertion_ns  skew_ns
+   func   slow   clk_smp     6587     8    238        2.882    0.489
+   func   slow   clk_core    6422     8     64        2.823    0.437
+   func   slow   clk_reg      188     0      0        1.359    0.094
+   func   fast   clk_smp     6587     8    238        1.557    0.275
+   func   fast   clk_core    6422     8     64        1.528    0.243
+   shift  slow   clk_smp     6587     8    238        2.862    0.489
+   shift  slow   clk_core    6422     8     64        2.815    0.437
+
+   SKEW BY SINK KIND (ns)
+   mode   corner domain    registers  srams    all sram_lead mean_lead
+   func   slow   clk_smp       0.286  0.164  0.489     0.040     0.239
+   func   slow   clk_core      0.184  0.186  0.437     0.066     0.253
+
+Skew over all sinks falls from 1.020 / 1.084 ns (r07's tree) to 0.489 / 0.437
+ns; clk_core meets the 0.45 ns gate before routing and clk_smp misses it by
+0.039 ns. Insertion rises from 2.780 / 2.824 to 2.882 / 2.823 ns, over the 2.45
+ns gate, as r07's was. The latest sinks are one clock gate of channel 3's
+commit link (59 registers, 2.83-2.88 ns) and clk_core's free-list gates, which
+no earlier net within reach could take. Some SRAM pins came late (up to
+2.572 ns), so the SRAM lead over the earliest register is 0.040 / 0.066 ns at
+the latest pin and 0.24 / 0.25 ns on the means.
+
+What the estimate misses
+------------------------
+
+On r07's tree the placement estimate read the insertion about 0.4 ns later
+than the extracted final layout (r08a). Estimating the clock wires at Metal4's
+resistance and capacitance instead of the platform's clock value changed it
+by less than 0.01 ns (2.785 / 2.828 ns against 2.780 / 2.824 ns, ``build/ctsrc``),
+so the clock wire estimate is not the cause, and the flow keeps the platform's
+value. The cause is not found.
+
+r09: the release candidate
+--------------------------
+
+A clean checkout of ecbf6b0 with an empty build folder ran ``make
+detail-place`` (8 threads): its ``placed.odb`` equals r07's bit for bit. The
+checkout then moved to ac64d4a and ran ``make cts route``. The tree step
+reproduced G exactly (``reports/clock_cts.txt``, the figures above; make cts
+stops on its gate before routing, 2.45 ns and 0.45 ns, so ``make route`` went
+on by itself, as r08a's route did). Global route: 0 overflow, 0 of 1,337 nets
+over 500 um detoured, func setup -0.172 ns at 7 clk_core endpoints and hold
++0.026 ns on the routing estimate (r07: -0.202 ns). Detailed route was running
+when this record was written; the ECO, final, views and sign-off steps of this
+run remain.
