@@ -182,6 +182,12 @@ port_agreement.txt              each model's setup, hold and clock-to-output arc
 views.txt                       each file, its size and the session that made it
 ==============================  ==============================================================
 
-No views have been built yet from the layout of the current floorplan (r07),
-which is not signed off (``README.md``). The views of r06 came from the earlier
-floorplan of SRAM columns and are superseded.
+The views were last built from r08g's final layout (``make views
+BUILD=build/r08g``): every file was written and read back in a fresh session
+for each mode, and the models' 384 judged values agree with the block's timing
+within 7 ps; the 96 earliest output arrivals are listed, not judged, and lie up
+to 28 ps before the models' single arcs. r08g keeps r07's clock tree, which
+misses the skew limit (``README.md``), and the clock figures above are r08a's;
+r08g's latest arrivals in func differ from them by at most 0.032 ns (clk_core
+at fast), and its means were not measured. The views of the release come
+from run r09, which has not yet reached them.
