@@ -232,7 +232,11 @@ column gives the last run's figure.
        0.890 ns, SRAM pins 0.173 and 0.314 ns, lead 0.171 and -0.136 ns, all
        sinks 0.987 and 1.068 ns; not met. Sign-off hold at the fast corner
        passes, with 0.045 ns at the worst SRAM input
-       (``runs/r08_connected_route.rst``)
+       (``runs/r08_connected_route.rst``). r09 after the tree (the branch
+       balance of ac64d4a), slow corner: registers 0.286 and 0.184 ns, SRAM
+       pins 0.164 and 0.186 ns, lead 0.040 and 0.066 ns at the latest pin,
+       all sinks 0.489 and 0.437 ns against 0.45 ns
+       (``runs/r09_clock_balance.rst``); not yet routed
    * - 14
      - r04 measured 0.64 ns from a clock pin to its mux and 0.33 ns in the
        mux, against 0.6 and 0.25 ns budgeted over a longer trunk, and four
@@ -249,7 +253,9 @@ column gives the last run's figure.
        against the 2.45 ns gate. r08a final layout, func slow: 2.345 ns
        (clk_smp: 0.374, 0.424, 0.241, 1.306) and 2.416 ns (clk_core: 0.434,
        0.429, 0.573, 0.979), up to 2.492 ns in shift; met against 2.7 ns, with
-       the local part over its 0.5 ns share because of the gated branches
+       the local part over its 0.5 ns share because of the gated branches.
+       r09 after the tree: 2.882 ns (clk_smp) and 2.823 ns (clk_core) in
+       func, 2.862 and 2.815 ns in shift; not met against the 2.45 ns gate
    * - 15
      - The page output budget of 2.68 ns counted from the block's clock pin
        leaves nothing for a 2.35 ns tree, so the page-port registers would

@@ -104,6 +104,25 @@ reproduced G exactly (``reports/clock_cts.txt``, the figures above; make cts
 stops on its gate before routing, 2.45 ns and 0.45 ns, so ``make route`` went
 on by itself, as r08a's route did). Global route: 0 overflow, 0 of 1,337 nets
 over 500 um detoured, func setup -0.172 ns at 7 clk_core endpoints and hold
-+0.026 ns on the routing estimate (r07: -0.202 ns). Detailed route was running
-when this record was written; the ECO, final, views and sign-off steps of this
-run remain.
++0.026 ns on the routing estimate (r07: -0.202 ns). Detailed route: 0
+violations and 0 antenna violations after three passes. The checkout then moved
+to 174c711 (the ECO of 12f7c9e) and ran ``make signoff``. Its ECO rounds so
+far (``reports/eco_round*.txt``):
+
+.. code-block:: text
+
+   round  cells func/shift  func slow setup  hold (fast)   electrical  open
+   0      -                 -0.129 ns, 2     -0.063 ns, 1  11          0
+   1      43 / 25           +0.048 ns        +0.031 ns     1           0
+   2      5 / 3             -0.299 ns, 5     +0.031 ns     1           0
+
+Round 2 only buffered one SRAM read output in each mode, yet clk_smp setup fell
+to -0.299 ns at 4 endpoints and shift setup to -0.014 ns at 16; the endpoints
+were not read before this record was written. Round 3 repaired setup (+0.052 ns
+on the session's wires) and one more SRAM read output and was routing when
+this record was written; round 4, the last, and the final, views and sign-off steps
+remain. Each round has left one SRAM read output just over 64 fF: these nets
+sit at the limit, and every round's legalization and reroute moves a few of
+them by tenths of a femtofarad. A repair loop that took every pin within 2% of
+a limit in the session found no second pin on r08g's round 4, so the cause of
+the round-to-round change is not found.
