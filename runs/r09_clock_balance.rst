@@ -116,9 +116,15 @@ far (``reports/eco_round*.txt``):
    1      43 / 25           +0.048 ns        +0.031 ns     1           0
    2      5 / 3             -0.299 ns, 5     +0.031 ns     1           0
 
-Round 2 only buffered one SRAM read output in each mode, yet clk_smp setup fell
-to -0.299 ns at 4 endpoints and shift setup to -0.014 ns at 16; the endpoints
-were not read before this record was written. Round 3 repaired setup (+0.052 ns
+Round 2 buffered one SRAM read output in each mode, and clk_smp setup fell to
+-0.299 ns at 4 endpoints and shift setup to -0.014 ns at 16. The worst path
+(read afterwards on ``eco_round2.odb`` with its slow SPEF, func) runs from
+clk_smp's copy of the synchronized core reset
+(``u_smp.u_core_rst_sync.gen_bit[0].sync_q[1]``) to a writer's ``enabled_q``
+through two 1x buffers that round 2's repair_design added with its 2% margins:
+``fanout29244`` drives 12 loads, 282 fF, in 1.28 ns. Repair to a margin thus
+put weak buffers on a wide net; the ECO's repair_design should be barred from
+the 1x buffers, which is not done. Round 3 repaired setup (+0.052 ns
 on the session's wires) and one more SRAM read output and was routing when
 this record was written; round 4, the last, and the final, views and sign-off steps
 remain. Each round has left one SRAM read output just over 64 fF: these nets

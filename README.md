@@ -104,9 +104,12 @@ the head of main (ac64d4a) on the same placement, before routing
   seven antenna diodes at about 64 fF, and each of r09's ECO rounds has left
   one of them just over 64 fF after buffering the one before; the cause of
   the round-to-round change is not found (`runs/r09_clock_balance.rst`).
-- r09's second ECO round took clk_smp setup to -0.299 ns at 4 endpoints while
-  changing 8 cells. Its third round's repair reads +0.052 ns on that session's
-  wires; its extracted result is not in yet. The endpoints were not read.
+- r09's second ECO round took clk_smp setup to -0.299 ns at 4 endpoints:
+  repair_design, run to 2% inside the limits, put 1x buffers on a wide net of
+  the synchronized core reset in clk_smp (one drives 12 loads, 282 fF, in
+  1.28 ns). Its third round's repair reads +0.052 ns on that session's wires;
+  its extracted result is not in yet. Barring the 1x buffers from the ECO's
+  repair_design is not done.
 - Sign-off's routing item holds the nets of the clock_trunk rule to the LEF's
   spacing, not the rule's double spacing, which it does not check.
 - The placement leaves the channel bands near the SRAMs sparse and packs the
