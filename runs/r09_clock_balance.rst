@@ -115,6 +115,7 @@ far (``reports/eco_round*.txt``):
    0      -                 -0.129 ns, 2     -0.063 ns, 1  11          0
    1      43 / 25           +0.048 ns        +0.031 ns     1           0
    2      5 / 3             -0.299 ns, 5     +0.031 ns     1           0
+   3      9 / -             -0.443 ns, 8     +0.031 ns     1           0
 
 Round 2 buffered one SRAM read output in each mode, and clk_smp setup fell to
 -0.299 ns at 4 endpoints and shift setup to -0.014 ns at 16. The worst path
@@ -125,9 +126,14 @@ through two 1x buffers that round 2's repair_design added with its 2% margins:
 ``fanout29244`` drives 12 loads, 282 fF, in 1.28 ns. Repair to a margin thus
 put weak buffers on a wide net; the ECO's repair_design should be barred from
 the 1x buffers, which is not done. Round 3 repaired setup (+0.052 ns
-on the session's wires) and one more SRAM read output and was routing when
-this record was written; round 4, the last, and the final, views and sign-off steps
-remain. Each round has left one SRAM read output just over 64 fF: these nets
+on the session's wires) and one more SRAM read output, and its extracted
+result was worse: func setup -0.443 ns at 8 endpoints, shift -0.153 ns at 45.
+The repair session reads the new nets without wires (no estimate, to keep the
+extracted detours, see the ECO's repair step), so a repair that adds buffers
+looks better there than it routes. The ECO diverges on this run; the round 4
+that followed was stopped with the session. Next: drop repair_design's margins
+(the fuzzy-pin count stays), bar the 1x buffers from the ECO's repairs, and
+give the new nets an estimate, then run r09's ECO again from round 0. Each round has left one SRAM read output just over 64 fF: these nets
 sit at the limit, and every round's legalization and reroute moves a few of
 them by tenths of a femtofarad. A repair loop that took every pin within 2% of
 a limit in the session found no second pin on r08g's round 4, so the cause of

@@ -119,10 +119,10 @@ standard-cell area; utilization counts cells and macros over the core.
      - 52.77%; SIGNOFF PASS (``runs/r08g_signoff.txt``); every project check but clock-final passes
    * - r09
      - 8737e76, clean checkout of ecbf6b0 to placement, ac64d4a from the clock tree
-     - ECO round 3 of 4 running (``build/evb`` of the clean checkout)
-     - -0.010 / -0.299 (extracted, ECO round 2)
-     - -0.010
-     - +0.031 (fast, ECO round 2)
+     - ECO round 3 of 4; the ECO diverges (``build/evb`` of the clean checkout)
+     - met / -0.443 (extracted, ECO round 3)
+     - 0
+     - +0.031 (fast, ECO round 3)
      - 0 (0 of 1,337 long nets detoured)
      - 0 router markers
      - skew after the tree 0.489 / 0.437 ns, insertion 2.882 / 2.823 ns

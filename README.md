@@ -29,8 +29,9 @@ ECO rounds 2 to 6 were run by hand. The project's checks on r08g pass except mak
 clock-final: r07's tree misses the 0.6 ns skew limit (0.983 ns in clk_smp,
 1.093 ns in clk_core at slow). A new branch balance (ac64d4a) takes that to
 0.489 and 0.437 ns over all sinks after the tree on the same placement, and run
-r09, a clean checkout with an empty build folder, is taking it through route,
-ECO and sign-off; it has routed with 0 markers and is in its third ECO round. The RTL is frozen at commit
+r09, a clean checkout with an empty build folder, has routed it with 0
+markers, but its ECO diverges after the first round (clk_smp setup -0.443 ns
+after round 3), so r09 has no final layout yet. The RTL is frozen at commit
 8737e76 (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
@@ -97,19 +98,20 @@ the head of main (ac64d4a) on the same placement, before routing
   link and clk_core's free-list gates, which no earlier net within reach could
   take; they set the insertion and a tenth of the skew.
 - Release 1.0: run r09, a `make signoff` from a clean checkout with an empty
-  build folder, has routed (0 markers) and run two ECO rounds; its last ECO
-  round, final layout, views, sign-off run and `signoff run --release` remain.
-  r08g's stages after the first ECO round were run by hand.
+  build folder, has routed (0 markers) and run three ECO rounds, which diverge
+  (below); its ECO, final layout, views, sign-off run and `signoff run
+  --release` remain. r08g's stages after the first ECO round were run by hand.
 - SRAM read outputs at the capacitance limit. They drive seven registers and
   seven antenna diodes at about 64 fF, and each of r09's ECO rounds has left
   one of them just over 64 fF after buffering the one before; the cause of
   the round-to-round change is not found (`runs/r09_clock_balance.rst`).
-- r09's second ECO round took clk_smp setup to -0.299 ns at 4 endpoints:
-  repair_design, run to 2% inside the limits, put 1x buffers on a wide net of
-  the synchronized core reset in clk_smp (one drives 12 loads, 282 fF, in
-  1.28 ns). Its third round's repair reads +0.052 ns on that session's wires;
-  its extracted result is not in yet. Barring the 1x buffers from the ECO's
-  repair_design is not done.
+- r09's ECO diverges: round 1 met setup (+0.048 ns), round 2 took clk_smp
+  to -0.299 ns at 4 endpoints, where repair_design, run to 2% inside the limits
+  (12f7c9e), put 1x buffers on a wide net of the synchronized core reset (one
+  drives 12 loads, 282 fF, in 1.28 ns), and round 3 to -0.443 ns, although its
+  repair read +0.052 ns: the repair session sees new nets without wires. Not
+  fixed: drop the margins, bar the 1x buffers, estimate the new nets
+  (`runs/r09_clock_balance.rst`).
 - Sign-off's routing item holds the nets of the clock_trunk rule to the LEF's
   spacing, not the rule's double spacing, which it does not check.
 - The placement leaves the channel bands near the SRAMs sparse and packs the
