@@ -350,13 +350,16 @@ if {$step eq "repair"} {
   # A dont_touch on them would also stop buffering in front of their pins (RSZ-3006), so their
   # other sizes are barred instead.
   set register_cells {sg13g2_df* sg13g2_sdf* sg13g2_dlh* sg13g2_dll*}
-  set_dont_use $register_cells
+  # The new nets of this session have no wires (no estimate, see above), so a buffer looks as strong
+  # here as it is at its pins alone. On r09's second round, repair_design with 2% margins split the
+  # synchronized core reset of clk_smp into 1x buffers of twelve loads, which read 282 fF and
+  # 1.28 ns once routed, and setup fell to -0.299 ns. The 1x buffers are barred from these repairs,
+  # and repair_design runs to the limits themselves, so it changes only nets that fail them.
+  set weak_cells {sg13g2_buf_1}
+  set_dont_use [concat $register_cells $weak_cells]
   set electrical_actions {}
-  # Repair runs to 2% inside the limits: the SRAM read outputs each drive seven registers and seven
-  # antenna diodes at about 64 fF against 64 fF, and on r08f the rounds found them one at a time,
-  # as each in turn became the worst pin of its check.
   if {[dict get $failing electrical]} {
-    repair_design -slew_margin 2 -cap_margin 2
+    repair_design
     lappend repairs electrical
     set electrical_actions [repair_electrical $round $mode [concat $dont_use $register_cells]]
   }
@@ -369,7 +372,7 @@ if {$step eq "repair"} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -max_passes 4 -skip_buffer_removal
     lappend repairs setup
   }
-  unset_dont_use $register_cells
+  unset_dont_use [concat $register_cells $weak_cells]
   set_dont_use $dont_use
 
   # HOLD
@@ -789,7 +792,7 @@ if {$step eq "record"} {
 # RESULT
 # eco.odb is the last round that routed. The summary names what still fails there.
 if {$step eq "finish"} {
-  set rounds [setting ECO_ROUNDS 4]
+  set rounds [setting ECO_ROUNDS 6]
   set last 0
   set lines [list "ECO rounds on extracted wires, at most $rounds after the routed database" ""]
   for {set index 0} {$index <= $rounds} {incr index} {
