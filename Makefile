@@ -4,7 +4,7 @@ BUILD ?= build/evb
 THREADS ?= 8
 PYTHON ?= python3
 
-.PHONY: all ci ci-function ci-flow ci-early ci-floorplan ci-netlist signoff clock-final clean
+.PHONY: all ci ci-function ci-flow ci-early ci-floorplan ci-netlist signoff clock-final risk-figures clean
 
 all: place
 
@@ -51,6 +51,21 @@ signoff: final views timing-final
 clock-final: $(BUILD)/final.odb
 	$(PYTHON) scripts/clock_report.py --db $(BUILD)/final.odb --flow flow --threads $(THREADS) --parasitics extracted \
 	  --report $(BUILD)/reports/clock_final.txt
+
+# The figures of the plan's known risks and the clock means of the integration notes, from the final
+# layout and the views' SPEF, one session for each mode and corner. A report, not a check.
+RISK_SESSIONS = func:slow func:typ func:fast shift:slow shift:typ shift:fast
+risk-figures: views
+	@rm -f $(BUILD)/reports/risk_figures.txt
+	@for session in $(RISK_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  echo "$$mode $$corner" >> $(BUILD)/reports/risk_figures.txt; \
+	  BUILD=$(BUILD) THREADS=$(THREADS) RISK_MODE=$$mode RISK_CORNER=$$corner RISK_SPEF=$(BUILD)/views/evb_$$corner.spef \
+	    openroad -no_init -no_splash -exit scripts/risk_figures.tcl > $(BUILD)/logs/risk_$${mode}_$$corner.log 2>&1 \
+	    || { echo "risk figures failed in $$mode $$corner: $(BUILD)/logs/risk_$${mode}_$$corner.log"; exit 1; }; \
+	  grep '^figure ' $(BUILD)/logs/risk_$${mode}_$$corner.log >> $(BUILD)/reports/risk_figures.txt; \
+	done
+	@cat $(BUILD)/reports/risk_figures.txt
 
 # The placed netlist already holds the scan chains, so CI flushes them and runs the netlist checks'
 # bad cases on it.

@@ -227,16 +227,18 @@ column gives the last run's figure.
        after the tree and on the final layout; sign-off hold at the fast
        corner on the SRAM inputs
      - r07 after the tree, slow corner: registers 0.653 ns (clk_smp) and
-       1.084 ns (clk_core), SRAM pins 0.146 and 0.204 ns, lead 0.221 and
-       -0.226 ns. r08a final layout, slow corner: registers 0.644 and
-       0.890 ns, SRAM pins 0.173 and 0.314 ns, lead 0.171 and -0.136 ns, all
-       sinks 0.987 and 1.068 ns; not met. Sign-off hold at the fast corner
-       passes, with 0.045 ns at the worst SRAM input
-       (``runs/r08_connected_route.rst``). r09 after the tree (the branch
-       balance of ac64d4a), slow corner: registers 0.286 and 0.184 ns, SRAM
-       pins 0.164 and 0.186 ns, lead 0.040 and 0.066 ns at the latest pin,
-       all sinks 0.489 and 0.437 ns against 0.45 ns
-       (``runs/r09_clock_balance.rst``); not yet routed
+       1.084 ns (clk_core); r08a final layout: all sinks 0.987 and 1.068 ns;
+       not met (``runs/r08_connected_route.rst``). With the branch balance
+       of ac64d4a, r09 after the tree: registers 0.286 and 0.184 ns, SRAM
+       pins 0.164 and 0.186 ns, all sinks 0.489 and 0.437 ns against the
+       0.45 ns gate (``runs/r09_clock_balance.rst``). r09 final layout
+       (``make clock-final``), slow corner: registers 0.307 and 0.278 ns, SRAM
+       pins 0.184 and 0.229 ns, all sinks 0.493 and 0.478 ns against 0.6 ns;
+       met. The earliest register arrives 0.001 ns after the latest SRAM pin
+       in clk_smp and 0.028 ns before it in clk_core, not 0.2 ns after it;
+       the SRAM inputs' hold is closed by 559 delay cells
+       (``runs/r09_hold_closure.rst``), and sign-off hold at the fast corner
+       passes, with 0.031 ns (A_ADDR[7] of SRAM 0, make risk-figures) at the worst SRAM input
    * - 14
      - r04 measured 0.64 ns from a clock pin to its mux and 0.33 ns in the
        mux, against 0.6 and 0.25 ns budgeted over a longer trunk, and four
@@ -248,14 +250,17 @@ column gives the last run's figure.
        the H-tree has a leaf in every channel region.
      - ``scripts/clock_report.py`` insertion by part, after the tree in both
        modes at the slow corner, and on the final layout
-     - r07 after the tree, func slow, at the latest sink: trunk 0.533, mux
-       and root 0.422, H-tree 0.962, local 0.863 ns, 2.780 ns in all; not met
-       against the 2.45 ns gate. r08a final layout, func slow: 2.345 ns
-       (clk_smp: 0.374, 0.424, 0.241, 1.306) and 2.416 ns (clk_core: 0.434,
-       0.429, 0.573, 0.979), up to 2.492 ns in shift; met against 2.7 ns, with
-       the local part over its 0.5 ns share because of the gated branches.
-       r09 after the tree: 2.882 ns (clk_smp) and 2.823 ns (clk_core) in
-       func, 2.862 and 2.815 ns in shift; not met against the 2.45 ns gate
+     - r07 after the tree, func slow, at the latest sink: 2.780 ns; r08a
+       final layout 2.345 and 2.416 ns. r09 after the tree, func slow: 2.882 ns
+       (clk_smp: trunk 0.533, mux 0.422, H-tree 0.369, local 1.558) and
+       2.823 ns (clk_core: 0.525, 0.425, 1.137, 0.736), 2.862 and 2.816 ns in
+       shift; not met against the 2.45 ns gate, and routed although it missed
+       it. r09 final layout, func slow: 2.443 ns (clk_smp: 0.372, 0.419, 0.232,
+       1.420) and 2.496 ns (clk_core: 0.432, 0.425, 0.561, 1.079), 1.405 ns
+       (clk_reg), up to 2.581 ns in shift; met against 2.7 ns, with the local
+       part over its 0.5 ns share because the balance buffers behind the
+       leaves count there. The tree step's estimate reads about 0.4 ns later
+       than the final layout, for a cause not found
    * - 15
      - The page output budget of 2.68 ns counted from the block's clock pin
        leaves nothing for a 2.35 ns tree, so the page-port registers would
@@ -268,10 +273,10 @@ column gives the last run's figure.
        branch.
      - sign-off's port-budget items (sdc, slack on the port paths) and its
        port-register skew item (clocks) on the final layout
-     - r08a final layout: sdc 25 of 25, clocks 16 of 16 (port-register
-       skew included) and every setup and hold item pass in both modes; the
-       worst page output has 1.833 ns of setup slack at the slow corner. The
-       layout is not signed off (clock skew, electrical)
+     - r09 final layout, sign-off run --release (not finished at this commit; these items had passed): sdc 25 of 25, clocks
+       16 of 16 (port-register skew included), constrained 19 of 19 and every
+       slack item pass in both modes; the worst page output has 1.900 ns of
+       setup slack at the slow corner (``scripts/risk_figures.tcl``)
 
 Protocol models
 ---------------

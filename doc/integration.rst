@@ -11,23 +11,24 @@ The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The chip's trees for the SDRAM controller, the ADC
 front end and the register master must therefore match the block's mean
 insertion below, or take the difference out of their own budgets. The figures
-are from the final layout of r08a with extracted wires (``make clock-final``
-and a typical-corner session on the typical SPEF), measured from the block's
-clock pin. In shift every register runs on scan_clk, and the figures are those
-of scan_clk through each mux.
+are from the final layout of the release (run r09) with the views' extracted
+SPEF of each corner (``make risk-figures``), measured from the block's clock
+pin over every register, latch and SRAM clock pin of the clock; the latest
+arrivals agree with ``make clock-final`` at slow and fast. In shift every
+register runs on scan_clk, and the figures are those of scan_clk over all
+three muxes.
 
 =====  ==========  ===============  ===============  ===============
 mode   clock       slow, mean/max   typical, mean    fast, mean/max
 =====  ==========  ===============  ===============  ===============
-func   clk_smp     2.084 / 2.345    1.327            0.896 / 1.011
-func   clk_core    2.115 / 2.416    1.358            0.929 / 1.092
-func   clk_reg     1.359 / 1.424    0.853            0.566 / 0.589
-shift  scan_clk    1.614 to 2.231   1.406, all       0.678 to 0.964
+func   clk_smp     2.289 / 2.443    1.458            0.995 / 1.079
+func   clk_core    2.358 / 2.496    1.503            1.023 / 1.092
+func   clk_reg     1.341 / 1.405    0.842            0.561 / 0.582
+shift  scan_clk    2.408 / 2.581    1.534            1.045 / 1.139
 =====  ==========  ===============  ===============  ===============
 
-Times are in ns. In shift the three mux branches of scan_clk have means of
-2.231 ns (clk_smp's tree), 2.180 ns (clk_core's) and 1.614 ns (clk_reg's) at
-the slow corner.
+Times are in ns. The skew over all sinks of a functional domain is at most
+0.493 ns at slow and 0.197 ns at fast (``make clock-final``).
 
 ==================================  ===========  ==================  =================================
 ports                               clock        budget (ns)         registers behind them
@@ -44,9 +45,10 @@ scan_in, scan_out, and in shift     scan_clk     0.0 to 20.0 each    the first a
 every functional port                            way                 chain
 ==================================  ===========  ==================  =================================
 
-The worst page output has 1.833 ns of setup slack at the slow corner, and the
-worst east-edge input 0.683 ns of hold slack at the fast corner (func). The
-page-port registers lie within sign-off's 300 ps window of the mean arrival.
+The worst page output has 1.900 ns of setup slack at the slow corner, and the
+worst east-edge input 0.719 ns of hold slack at the fast corner in func and
+0.231 ns in shift (``make risk-figures``). The page-port registers lie within
+sign-off's 300 ps window of the mean arrival (sign-off's clocks items).
 
 Resets
 ------
@@ -95,7 +97,7 @@ way. Capture is not a signed-off mode.
 Each chain runs from scan_in[n] to scan_out[n]. Where a chain changes clock
 domain, a lockup latch (sg13g2_dllrq_1, reset tied inactive) holds the last bit
 of the earlier domain for half a cycle. The lengths below are those of the
-stitched netlist of the placement that r07 and r08 share
+stitched netlist of the placement that r07, r08 and r09 share
 (``reports/scan_chains.txt``).
 
 =====  ======  =======  ==========================
@@ -182,12 +184,9 @@ port_agreement.txt              each model's setup, hold and clock-to-output arc
 views.txt                       each file, its size and the session that made it
 ==============================  ==============================================================
 
-The views were last built from r08g's final layout (``make views
-BUILD=build/r08g``): every file was written and read back in a fresh session
-for each mode, and the models' 384 judged values agree with the block's timing
-within 7 ps; the 96 earliest output arrivals are listed, not judged, and lie up
-to 28 ps before the models' single arcs. r08g keeps r07's clock tree, which
-misses the skew limit (``README.md``), and the clock figures above are r08a's;
-r08g's latest arrivals in func differ from them by at most 0.032 ns (clk_core
-at fast), and its means were not measured. The views of the release come
-from run r09, which has not yet reached them.
+The views of the release were built from r09's final layout by its ``make
+signoff`` (``make views``, flow of 77f1c34): every file was written and read
+back in a fresh session for each mode, and the models' 384 judged values agree
+with the block's timing within 7 ps (tolerance 10 ps); the 96 earliest output
+arrivals are listed, not judged, and lie up to 27 ps before the models' single
+arcs (shift slow scan_out[0]), which the chip takes as hold margin.

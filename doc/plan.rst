@@ -536,35 +536,46 @@ Skew is allocated, not left to the tree builder:
 - The page-port registers get no early branch, because the port budgets count
   from the mean arrival of clk_core at the block's registers.
 
-The budget at the slow corner, with the figures of r07's tree after the tree
-step (wires estimated from placement) and on the final layout of r08a, which
-routes the same tree (extracted wires), each at the domain's latest sink in
-func mode:
+The budget at the slow corner, with the figures of the released tree (run r09)
+after the tree step (wires estimated from placement) and on its final layout
+(extracted wires), each at the domain's latest sink in func mode
+(``reports/clock_cts.txt`` and ``make clock-final``):
 
 =========================================  ========  ==================  ==================
-part                                       budget    r07 after the tree  r08a final
+part                                       budget    r09 after the tree  r09 final
 =========================================  ========  ==================  ==================
 pin to central mux, 1.40 mm                0.65 ns   0.53 ns             0.37 to 0.43 ns
-mux and its output driver                  0.35 ns   0.42 ns             0.42 to 0.43 ns
-H-tree levels and balance buffers          0.8 ns    0.96 to 1.12 ns     0.24 to 0.57 ns
-local tree                                 0.5 ns    0.76 to 0.86 ns     0.98 to 1.31 ns
-sum, clk_smp / clk_core                    2.3 ns    2.78 / 2.82 ns      2.35 / 2.42 ns
+mux and its output driver                  0.35 ns   0.42 to 0.43 ns     0.42 to 0.43 ns
+H-tree levels and balance buffers          0.8 ns    0.37 to 1.14 ns     0.23 to 0.56 ns
+local tree                                 0.5 ns    0.74 to 1.56 ns     1.08 to 1.42 ns
+sum, clk_smp / clk_core                    2.3 ns    2.88 / 2.82 ns      2.44 / 2.50 ns
 =========================================  ========  ==================  ==================
 
+The parts split where the latest sink's branch leaves the H-tree, so the
+branch balance buffers behind a leaf count as local: the local part is over
+its share and the H-tree part under it, and the sum is what the limits judge.
+On the final layout the insertion is 2.443 ns (clk_smp), 2.496 ns (clk_core)
+and 1.405 ns (clk_reg) in func and up to 2.581 ns in shift, against 2.7 ns,
+and the skew over all sinks is 0.493 and 0.478 ns at slow and 0.197 ns in both
+at fast, against 0.6 ns; registers alone 0.307 and 0.278 ns at slow.
+
 The tree step reads the insertion about 0.4 ns later than the final layout
-does. The clock wire estimate is not the cause: taking the clock wires at
-Metal4's values instead of the platform's 2.49 ohm/um moved r07's figures by
-under 0.01 ns (``runs/r09_clock_balance.rst``).
-r07's tree, which balanced only the register leaves, missed the 2.45 ns and
-0.45 ns gate before routing and the 0.6 ns skew limit on the final layout at the
-slow corner (0.987 ns in clk_smp, 1.068 ns in clk_core), because a gated
-register arrived 0.4 to 0.6 ns after an ungated one. Balancing every branch to
-the latest one by buffers at the branch inputs did not converge
-(``runs/r08_connected_route.rst``). The balance above, on r07's placement, reads
-0.489 and 0.437 ns of skew and 2.882 and 2.823 ns of insertion after the tree
-(``runs/r09_clock_balance.rst``): clk_core meets the skew gate, clk_smp misses
-it by 0.039 ns, and both miss the insertion gate, whose estimate reads about
-0.4 ns later than the final layout for a cause not found.
+does (2.88 against 2.44 ns in clk_smp), and so misses its own gate of 2.45 ns;
+r09 was routed although it missed it (``runs/r09_clock_balance.rst``). The
+clock wire estimate is not the cause: taking the clock wires at Metal4's values
+instead of the platform's 2.49 ohm/um moved r07's figures by under 0.01 ns.
+The cause is not found. The balance that made this tree replaced r07's, which
+balanced only the register leaves and missed 0.6 ns on its final layout
+(0.987 and 1.068 ns at slow, r08a), because a gated register arrived 0.4 to
+0.6 ns after an ungated one; balancing every branch to the latest by buffers
+at the branch inputs did not converge (``runs/r08_connected_route.rst``).
+
+The skew allocation is met only in part on the final layout. The SRAM group
+spans 0.184 ns (clk_smp) and 0.229 ns (clk_core), the registers 0.307 and
+0.278 ns against 0.25 ns, and the mean register arrives 0.287 and 0.268 ns
+after the mean SRAM pin, but the earliest register is not 0.2 ns after the
+latest SRAM pin: 0.001 ns after it in clk_smp and 0.028 ns before it in
+clk_core. The hold at the SRAM inputs is closed by delay cells (below).
 
 The SRAM input hold is 1.04 ns (A_DIN) and up to 0.97 ns (addresses) at the slow
 corner, and about 0.43 ns at the fast one, while a flop's clock-to-output is
@@ -649,41 +660,45 @@ hold buffers                at most 8% of standard-cell area in each mode and co
 Known risks
 -----------
 
-The figures below are from the final layout of r08a with extracted wires and
-5% derate (``runs/r08_connected_route.rst``, ``runs/r08_hold_closure.rst``).
+The figures below are from the final layout of the release (run r09) with the
+views' extracted SPEF and 5% derate, read by ``make risk-figures``
+(``scripts/risk_figures.tcl``, one session a mode and corner), with the hold
+buffers from ``runs/r09_hold_closure.rst``.
 
 Page port. The output budget leaves 8.333 - 5.4 - 0.25 = 2.68 ns from the mean
 clk_core arrival to the pins. The output registers sit at the east edge, and the
-worst output (page_num[13]) has 1.833 ns of setup slack at the slow corner.
-Its path takes 0.89 ns from the register's clock pin (0.53 ns clock-to-output
-and 0.36 ns in the output buffer). page_ready is registered at once
-(page_ready_q, 1.039 ns of setup slack from the pin), and the registered ready
-reaches 75 endpoints through the page writer's take logic, the beat stage and
-the free list, with a worst setup slack of 0.413 ns at the slow corner (to the
-free list's level_q[4]).
+worst output (page_num[13]) has 1.900 ns of setup slack at the slow corner
+and 2.356 ns at fast. page_ready is registered at once (page_ready_q, 1.196 ns
+of setup slack from the pin at slow), and the worst path through the
+registered ready, which fans out through the page writer's take logic, the beat
+stage and the free list, has 0.766 ns of setup slack at slow (to the free
+list's level_q[4]).
 
-Macro-to-flop hold. The SRAM clock pins are tapped 0.2 ns ahead of the
-registers, so the read data reach the registers at the pins late enough: the
-worst hold slack from an SRAM output is 1.946 ns at the fast corner. The cost
-falls on the other direction, into the SRAM inputs, where 303 delay cells sit
-at the pins (0.34% of the cell area) and the worst hold slack is 0.045 ns at
-the fast corner in func (B_ADDR of SRAM 7) and 0.037 ns in shift.
+Macro-to-flop hold. The read data reach the registers at the SRAM pins with
+plenty of hold: the worst hold slack from an SRAM output is 2.145 ns at the fast
+corner. The cost falls on the other direction, into the SRAM inputs: the
+earliest registers of the balanced tree arrive about as early as the latest
+SRAM clock pin instead of 0.2 ns after it, and 559 delay cells sit at the pins
+(0.62% of the cell area). The worst hold slack there is 0.031 ns at the fast
+corner (A_ADDR[7] of SRAM 0) in both modes, and 0.117 ns at slow.
 
 East-edge inputs. page_ready, free_valid and free_num have a minimum input
-delay of 0.5 ns against a clk_core insertion of about 1.1 ns at the fast
-corner. Nine hold buffers serve them, and the worst hold slack is 0.683 ns in
-func and 0.090 ns in shift at the fast corner (free_num[12]).
+delay of 0.5 ns against a mean clk_core arrival of 1.023 ns at the fast
+corner. 18 hold buffers serve them, and the worst hold slack is 0.719 ns in
+func and 0.231 ns in shift at the fast corner (free_num[14]).
 
 Scan chains across trees. In shift every register runs on scan_clk, and a
 chain or a crossing's payload passes from the clk_smp tree into the clk_core
-tree, whose insertions differ by up to 0.5 ns at the slow corner. 315 hold
-buffers serve those paths in shift (0.35% of the cell area), 118 of them on the
-channel writers' commit links, whose worst hold slack is 0.046 ns at the fast
-corner. 219 more serve the scan-data inputs in both modes.
+tree. 410 hold buffers serve those paths in shift (0.455% of the cell area),
+229 of them on the channel readers' commit links, and 56 more serve
+scan-data inputs in both modes. The worst hold slack in shift is 0.031 ns at
+the fast corner, at an SRAM input, so every crossing and chain path has at
+least that.
 
 48-bit compares. The 322 registers behind the timestamp compares of the merge
-tree keep 2.632 ns of setup slack at the slow corner before and after the ECO's
-hold repair, and none was pushed below zero.
+tree keep 2.595 ns of setup slack at the slow corner before and after the ECO's
+hold repair, none was pushed below zero, and 2.548 ns remain on the final
+layout's extracted wires.
 
 Verification plan
 -----------------

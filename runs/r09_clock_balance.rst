@@ -138,3 +138,50 @@ sit at the limit, and every round's legalization and reroute moves a few of
 them by tenths of a femtofarad. A repair loop that took every pin within 2% of
 a limit in the session found no second pin on r08g's round 4, so the cause of
 the round-to-round change is not found.
+
+r09: the ECO again, with repair to the limits and no 1x buffers
+----------------------------------------------------------------
+
+The checkout moved to 77f1c34, whose ECO runs repair_design to the limits
+themselves (no margins; the count of pins within the timer's tolerance stays),
+bars sg13g2_buf_1 from its electrical and setup repairs, and allows six rounds.
+``make signoff`` (8 threads) then ran the ECO again from round 0 on the same
+``route.odb``; the stages up to the route were kept, as their inputs' content
+had not changed (``reports/eco_round*.txt``):
+
+.. code-block:: text
+
+   round  cells func/shift  func slow setup  hold (fast)   electrical  open
+   0      -                 -0.129 ns, 2     -0.063 ns, 1  11          0
+   1      40 / 17           +0.093 ns        +0.031 ns     1           0
+   2      3 / 3             +0.093 ns        +0.031 ns     1           0
+   3      3 / 3             +0.096 ns        +0.031 ns     1           0
+   4      3 / 4             +0.096 ns        +0.031 ns     1           0
+   5      4 / 2             +0.096 ns        +0.031 ns     0           0
+
+Round 6 did not run: round 5 met setup, hold and the electrical limits on its
+extracted wires with no open net, so ``eco.odb`` is ``eco_round5.odb``
+(``reports/eco.txt``). Shift setup was +0.797 ns at slow from round 1 on. The
+rounds took 276 s (checks only), then 2,629, 2,679, 1,660, 1,573 and 1,478 s.
+
+Round 1 buffered six SRAM read outputs and resized two 1x inverters (one in
+each mode) over their capacitance limit, repaired setup and hold, and met
+setup (+0.093 ns) and hold (+0.031 ns at fast) with one capacitance pin left.
+From then on each round took one SRAM read output a mode, at the capacitance
+limit. A probe of the read-output nets on the extracted wires (a session of
+our own with ``report_net`` on each of the 256 nets, func slow, not part of
+the flow) read the same capacitance on the nets that no round touched in rounds
+1 and 2: these nets barely move from round to round. On round 2 three were
+over 64 fF (SRAM 1 B_DOUT[13] 64.257 fF, SRAM 5 B_DOUT[5] 64.114 fF and
+B_DOUT[3] 64.029 fF) and six more within 0.25 fF under it; the timer's check
+reads about 0.1 fF more than ``report_net``'s total (SRAM 2 B_DOUT[11]:
+63.951 fF there, 64.05 fF in ``report_check_types`` on round 4), which is why
+SRAM 2's pin came up only in round 4. Rounds 2 to 5 buffered SRAM 4 B_DOUT[27],
+SRAM 7 B_DOUT[24], SRAM 1 B_DOUT[13], SRAM 5 B_DOUT[5], B_DOUT[3] and
+B_DOUT[9], and SRAM 2 B_DOUT[11], after the six of round 1. The timer's violator list leaves out pins within its tolerance, the
+ECO adds only the worst of them to its repairs, and the shift session takes the
+next after func's, so the rounds take them two at a time. The cause of the
+earlier note that each round moved these nets was this one-at-a-time repair,
+not the reroute. Not changed in this run: the repair should take every pin over
+a limit, not the worst alone.
+

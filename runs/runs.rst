@@ -118,11 +118,11 @@ standard-cell area; utilization counts cells and macros over the core.
      - 0 router markers
      - 52.77%; SIGNOFF PASS (``runs/r08g_signoff.txt``); every project check but clock-final passes
    * - r09
-     - 8737e76, clean checkout of ecbf6b0 to placement, ac64d4a from the clock tree
-     - ECO round 3 of 4; the ECO diverges (``build/evb`` of the clean checkout)
-     - met / -0.443 (extracted, ECO round 3)
+     - 8737e76, clean checkout: placement of ecbf6b0, clock tree of ac64d4a, ECO of 77f1c34 (``build/evb``)
+     - ``make signoff``: ECO in 5 rounds, fill, GDS, views, sign-off runs, project checks
+     - +0.096 / +0.957 (extracted, ECO round 5)
      - 0
-     - +0.031 (fast, ECO round 3)
+     - +0.031 (fast, ECO round 5)
      - 0 (0 of 1,337 long nets detoured)
-     - 0 router markers
-     - skew after the tree 0.489 / 0.437 ns, insertion 2.882 / 2.823 ns
+     - 0 router markers; DRC not yet finished at this commit
+     - 1.471, 53.04%; skew 0.493 / 0.478 ns, insertion 2.443 / 2.496 ns (make clock-final); sign-off runs not finished at this commit
