@@ -11,20 +11,22 @@ The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The chip's trees for the SDRAM controller, the ADC
 front end and the register master must therefore match the block's mean
 insertion below, or take the difference out of their own budgets. The figures
-are from the final layout of the release (run r09) with the views' extracted
-SPEF of each corner (``make risk-figures``), measured from the block's clock
-pin over every register, latch and SRAM clock pin of the clock; the latest
-arrivals agree with ``make clock-final`` at slow and fast. In shift every
+are from the final layout of the release (run r09), measured from the block's
+clock pin. The means are sign-off's clock arrival figures (``report.json`` of
+``signoff run --release`` on r09), without the 5% derate; the latest arrivals
+are those of ``make clock-final`` over every register, latch and SRAM clock
+pin, with the derate. ``make risk-figures`` reads the means with the derate
+4 to 5% higher (2.289, 2.358 and 1.341 ns at slow in func). In shift every
 register runs on scan_clk, and the figures are those of scan_clk over all
 three muxes.
 
 =====  ==========  ===============  ===============  ===============
 mode   clock       slow, mean/max   typical, mean    fast, mean/max
 =====  ==========  ===============  ===============  ===============
-func   clk_smp     2.289 / 2.443    1.458            0.995 / 1.079
-func   clk_core    2.358 / 2.496    1.503            1.023 / 1.092
-func   clk_reg     1.341 / 1.405    0.842            0.561 / 0.582
-shift  scan_clk    2.408 / 2.581    1.534            1.045 / 1.139
+func   clk_smp     2.180 / 2.443    1.391            0.950 / 1.079
+func   clk_core    2.250 / 2.496    1.437            0.978 / 1.092
+func   clk_reg     1.284 / 1.405    0.808            0.538 / 0.582
+shift  scan_clk    2.296 / 2.581    1.464            0.998 / 1.139
 =====  ==========  ===============  ===============  ===============
 
 Times are in ns. The skew over all sinks of a functional domain is at most
@@ -154,8 +156,10 @@ The supply pins are the TopMetal1 straps that run north to south over the core.
 The chip's TopMetal2 grid crosses them and connects through TopVia2. The block
 draws no TopMetal2. Where the chip's TopMetal2 lines are wider than 5 um and run
 side by side for more than 50 um, they must stand 5 um apart (TM2.bR), in
-straps and rings too. The static drop inside the block is within 3% of the
-supply per rail, so the chip's share must be budgeted on top of it.
+straps and rings too. The static drop inside the block is limited to 3% of the
+supply per rail, and sign-off measured 0.036% of the supply (0.434 mV) on r09 on the workload (fed at the
+TopMetal1 pins, ``signoff ir``), so the block uses that share of the chip's
+drop budget, and the chip's share must be budgeted on top of it.
 
 Hand-off views
 --------------

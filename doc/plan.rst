@@ -645,7 +645,7 @@ registers                   13,171 at PRE_DEPTH 8, from the first synthesis (the
 cells                       58,390 synthesized at PRE_DEPTH 8, against the 31,500 first
                             estimated; the cell limit is 63,000
 standard-cell area          1.070 mm2 synthesized with the tie cells, 1.332 mm2 placed
-                            with scan, 1.457 mm2 routed (r07)
+                            with scan, 1.471 mm2 on the final layout (r09)
 SRAM area                   8 x 0.1507 = 1.205 mm2
 core at 53%                 (1.465 + 1.205) / 0.53 = 5.04 mm2, 5.046 mm2 on the grids
 page output path            8.333 - 5.4 - 0.25 = 2.68 ns from the clock to the port, so
@@ -683,8 +683,8 @@ SRAM clock pin instead of 0.2 ns after it, and 559 delay cells sit at the pins
 corner (A_ADDR[7] of SRAM 0) in both modes, and 0.117 ns at slow.
 
 East-edge inputs. page_ready, free_valid and free_num have a minimum input
-delay of 0.5 ns against a mean clk_core arrival of 1.023 ns at the fast
-corner. 18 hold buffers serve them, and the worst hold slack is 0.719 ns in
+delay of 0.5 ns against a mean clk_core arrival of 0.978 ns at the fast
+corner (sign-off's figure, without the derate). 18 hold buffers serve them, and the worst hold slack is 0.719 ns in
 func and 0.231 ns in shift at the fast corner (free_num[14]).
 
 Scan chains across trees. In shift every register runs on scan_clk, and a

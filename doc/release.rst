@@ -40,7 +40,7 @@ folder, started as soon as the GDS existed.
 Sign-off state
 --------------
 
-At this commit neither sign-off run had finished. In ``signoff run --release`` every check that had finished passed: lock, design, size, structure, antenna, equivalence, grid, placement, bench, coverage, parasitics, electrical, corners, slack, macros, crossings, power, exceptions, clocks, constrained, sdc and routing.
+The first ``signoff run --release`` on r09 (``runs/r09_signoff.txt``) passed 29 checks and failed only record: the workload's power was 63.2 mW against the 59.6 mW recorded from r08g, which the new tree's clock power explains (28.9 against 25.2 mW), and 25,762 endpoints were excepted against 25,750. The record was renewed from r09 with ``signoff run --only bench,size,placement,routing,power,slack,exceptions --record``. At this commit the second ``--release`` run and the run inside ``make signoff`` had not finished.
 
 Project checks on the final layout: make clock-final (insertion 2.443,
 2.496 and 1.405 ns in func, up to 2.581 ns in shift, against 2.7 ns; skew
