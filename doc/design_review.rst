@@ -273,7 +273,7 @@ column gives the last run's figure.
        branch.
      - sign-off's port-budget items (sdc, slack on the port paths) and its
        port-register skew item (clocks) on the final layout
-     - r09 final layout, sign-off run --release (the first): sdc 25 of 25, clocks
+     - r09 final layout, sign-off run of ``make signoff``: sdc 25 of 25, clocks
        16 of 16 (port-register skew included), constrained 19 of 19 and every
        slack item pass in both modes; the worst page output has 1.900 ns of
        setup slack at the slow corner (``scripts/risk_figures.tcl``)

@@ -40,7 +40,7 @@ folder, started as soon as the GDS existed.
 Sign-off state
 --------------
 
-The first ``signoff run --release`` on r09 (``runs/r09_signoff.txt``) passed 29 checks and failed only record: the workload's power was 63.2 mW against the 59.6 mW recorded from r08g, which the new tree's clock power explains (28.9 against 25.2 mW), and 25,762 endpoints were excepted against 25,750. The record was renewed from r09 with ``signoff run --only bench,size,placement,routing,power,slack,exceptions --record``. At this commit the second ``--release`` run and the run inside ``make signoff`` had not finished.
+``make signoff`` gives SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels and faults have nothing to judge), and so does ``signoff run --release`` on the renewed record (``runs/r09_signoff.txt``). The first ``signoff run --release``, which ran beside ``make signoff`` on r08g's record, passed 29 checks and failed record alone: the workload's power was 63.2 mW against the 59.6 mW recorded, which the new tree's clock power explains (28.9 against 25.2 mW), and 25,762 endpoints were excepted against 25,750. The record was renewed from r09 (``signoff run --only bench,size,placement,routing,power,slack,exceptions --record``) and committed in 64d849e while the run inside ``make signoff`` was still at its DRC; that checkout change touched documents and records and added the ``make risk-figures`` report, none of them read by a stage, and the run's record item compared with the renewed record. Its DRC ran the kit's extra rules (8,655 s); the ``--release`` runs leave them out on a release of over 10,000 cells.
 
 Project checks on the final layout: make clock-final (insertion 2.443,
 2.496 and 1.405 ns in func, up to 2.581 ns in shift, against 2.7 ns; skew

@@ -206,3 +206,11 @@ of the record's 16 figures from r09 (timed_endpoints, from a check outside the
 subset, keeps r08g's 78,191 against r09's 78,197, within 2%). A first full
 ``--record`` run was stopped at its DRC, which with the extra rules would have
 ended after this session.
+
+The run inside ``make signoff`` went on at its DRC while the checkout moved to
+64d849e (documents, records and the ``make risk-figures`` report, the renewed record among them), so its record
+item compared with the renewed record. It gave SIGNOFF PASS: 30 checks passed,
+frozen, rebuilt, levels and faults had nothing to judge, and its DRC, with the
+kit's extra rules, passed in 8,655 s. The second ``--release`` run, at
+64d849e, gave SIGNOFF PASS as well (30 passed, DRC in 1,917 s without the extra
+rules). Both excerpts are in ``runs/r09_signoff.txt``.

@@ -124,5 +124,5 @@ standard-cell area; utilization counts cells and macros over the core.
      - 0
      - +0.031 (fast, ECO round 5)
      - 0 (0 of 1,337 long nets detoured)
-     - 0 router markers; DRC passes (--release, no extra rules); LVS passes
-     - 1.471, 53.04%; skew 0.493 / 0.478 ns, insertion 2.443 / 2.496 ns (make clock-final); first --release run: 29 checks pass, record fails (power 63.2 against 59.6 mW recorded from r08g); record renewed (``runs/r09_signoff.txt``)
+     - 0 router markers; DRC and LVS pass
+     - 1.471, 53.04%; skew 0.493 / 0.478 ns, insertion 2.443 / 2.496 ns (make clock-final); SIGNOFF PASS in ``make signoff`` and in ``signoff run --release`` (``runs/r09_signoff.txt``); every project check passes

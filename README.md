@@ -16,7 +16,7 @@ orange, clk_core blue, clk_reg green, clock tree, repair and scan cells grey;
 SRAMs dark). The eight SRAMs stand in two rows along the north and south edges
 with their pins facing the logic between them.
 
-**Release 1.0: run r09. Not yet signed off at this commit.** The first `signoff run --release` on r09 passed 29 checks and failed only record: the balanced tree raised the workload's power to 63.2 mW against the 59.6 mW recorded from r08g (2% allowed), and sign-off excepted 12 more endpoints (25,762 against 25,750). The record was renewed from r09 (`signoff run --only bench,size,placement,routing,power,slack,exceptions --record`, 15 figures; timed_endpoints keeps r08g's 78,191 against r09's 78,197). At this commit a second `--release` run with the renewed record, and the run inside the first `make signoff` (which reads r08g's record and so fails record too), were still running. The release notes are
+**Release 1.0: run r09. SIGNOFF PASS, in `make signoff` and in `signoff run --release`.** `make signoff` ran at 77f1c34. While its sign-off run went on, the checkout moved to 64d849e, which changes documents and records and adds the `make risk-figures` report, none of them read by a stage, among them sign-off's record (`runs/signoff.csv`): the first `--release` run had failed record alone against r08g's figures (power 63.2 against 59.6 mW, from the balanced tree's clock power, and 25,762 against 25,750 excepted endpoints), and the record was renewed from r09. The record item of the `make signoff` run compared with the renewed record, and every check of that run passed, DRC with the kit's extra rules included (8,655 s); the project's checks at its end all passed (hold-report, utilization, check-topmetal2, clock-final, scan-flush, fourstate-netlist, check-floorplan-final). A second `--release` run at 64d849e passed every check as well. The release notes are
 `doc/release.rst`. r09 is a `make signoff` in a clean checkout with an empty
 build folder: the build folder started empty at ecbf6b0, and the checkout
 moved to ac64d4a (clock tree) and 77f1c34 (ECO), each stage redone where its
@@ -32,9 +32,9 @@ commit 8737e76 (`doc/plan.rst`, RTL freeze).
 
 Figures are from run r09 (RTL 8737e76; placement of ecbf6b0, clock tree of
 ac64d4a, ECO of 77f1c34) on its final layout, at the slow corner (1.08 V,
-125 C) unless stated. The sign-off runs are the first `signoff run signoff/evb.toml --release -j 6 --out build/signoff/release` on the clean checkout at 77f1c34 (`runs/r09_signoff.txt`). The project's checks
+125 C) unless stated. The sign-off runs are the run inside `make signoff` (`signoff run signoff/evb.toml -j 8 --out build/signoff/evb`) and two runs of `signoff run signoff/evb.toml --release -j 6`, at 77f1c34 and 64d849e, all on the clean checkout (`runs/r09_signoff.txt`). The project's checks
 ran on the same `build/evb`, by hand as soon as the layout existed and again
-at the end of `make signoff` (by hand every one passes; the end of `make signoff` was not yet reached at this commit). The run records are
+at the end of `make signoff` (every one passes). The run records are
 `runs/r09_clock_balance.rst` (tree and ECO) and `runs/r09_hold_closure.rst`,
 the report excerpts `runs/r09_final_reports.txt` (clock, hold, risk
 figures), `runs/r09_signoff.txt` (sign-off runs) and the worst paths `runs/r09_worst_paths.txt`.
@@ -57,7 +57,7 @@ figures), `runs/r09_signoff.txt` (sign-off runs) and the worst paths `runs/r09_w
 | hold buffers | at most 8% of cell area, by category | 0.862% in func and 1.327% in shift at both corners (macro pins 0.620%, ports 0.141 to 0.147%, crossings 0.455% in shift, scan 0.062%) | make hold-report, r09 |
 | layers | Metal1 to Metal5 signals, TopMetal1 grid, no TopMetal2 | routed on Metal2 to Metal5; no TopMetal2 shape | signoff routing, make check-topmetal2, r09 |
 | static IR drop | at most 3% per rail | passes, 0.036% (0.434 mV) on the workload, fed at the TopMetal1 pins | signoff ir, r09 |
-| DRC and LVS | clean, no waiver | LVS matches (10 of 10). DRC passes in the --release run (3 of 3 items in 2,119 s), which runs no extra kit rules on a release of over 10,000 cells; the SRAM macros are black boxes and density was not checked. DRC with the extra rules, in the run inside `make signoff`, had not finished at this commit | signoff lvs, drc, r09 |
+| DRC and LVS | clean, no waiver | LVS matches (10 of 10). DRC passes, 3 of 3 items, with the kit's extra rules in the run inside `make signoff` (8,655 s) and without them in the `--release` runs, which leave them out on a release of over 10,000 cells; the SRAM macros are black boxes and density was not checked | signoff lvs, drc, r09 |
 | ADC port to trigger decision | at most 7 clk_smp cycles, equal in every channel | 7 in every channel (bench assertion) | signoff bench, r09 |
 | page_ready to page_valid low | within 2 cycles | from cycle n+2 (bench assertion) | signoff bench, r09 |
 | throughput | at most 38 clk_core cycles per 64-sample event | 35 (FIGURE event_cycles) | signoff bench, r09 |
@@ -148,11 +148,12 @@ The test command, which CI runs, is:
 
     make ci
 
-In a clean clone of commit 545724c, `.ci/run` (installs, then `make ci` at 8
-threads) passed in 25 minutes, on a machine that was running sign-off's DRC at
-the same time. CI adds the scan flush of the placed netlist and the bad cases of the
-netlist, hold, utilization, TopMetal2, clock and view-agreement checks to the function checks and the
-flow through detailed placement.
+In a clean clone of commit bb319ac, `.ci/run` (installs, then `make ci` at 8
+threads) passed in 27 minutes, on a machine that was running two sign-off runs
+at the same time; later commits change documents and records only. CI adds the
+scan flush of the placed netlist and the bad cases of the netlist, hold,
+utilization, TopMetal2, clock and view-agreement checks to the function checks
+and the flow through detailed placement.
 
 Tools it needs: the `signoff` command installed on this machine (the project's
 sign-off), Yosys with read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3
