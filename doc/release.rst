@@ -69,6 +69,6 @@ Listed misses
   and three counterexamples of the Murphi models rest partly on the models.
 - Weaknesses of the flow found on the way and not fixed in this release: the
   ECO takes one pin a mode and round that the timer's tolerance hides; a project
-  check run by make after ``make signoff`` reruns the ECO's last step with the
-  same result; sign-off's routing item holds the clock_trunk nets to the LEF's
+  check started by hand while ``make signoff`` built the views reran the ECO's
+  last step with the same result, for a cause not found; sign-off's routing item holds the clock_trunk nets to the LEF's
   spacing, not the rule's.

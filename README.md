@@ -92,9 +92,11 @@ figures), `runs/r09_signoff.txt` (sign-off runs) and the worst paths `runs/r09_w
   adds only the worst; the SRAM read outputs sit at 64 fF (seven registers and
   seven antenna diodes), and r09's rounds 2 to 5 each buffered one or two of
   them. Taking every pin over a limit in one round is not done.
-- After `make signoff`, a project check run by make again reruns the ECO's
-  last step, which rewrites `eco.odb` with the same content (the final stage
-  then has nothing to do); the cause in the make rules is not found.
+- `make utilization`, started by hand in the release checkout while `make
+  signoff` was building the views, reran the ECO's last step, which rewrote
+  `eco.odb` with the same content (the final stage then had nothing to do).
+  The checks that `make signoff` ran at its end did not. The cause in the make
+  rules is not found.
 - Sign-off's routing item holds the nets of the clock_trunk rule to the LEF's
   spacing, not the rule's double spacing, which it does not check.
 - The placement leaves the channel bands near the SRAMs sparse and packs the
