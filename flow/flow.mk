@@ -155,7 +155,7 @@ route: $(BUILD)/route.odb
 # fail setup, hold or a slew or capacitance limit, or a net is open, and is recorded as not run once
 # nothing fails. eco.odb is the last round that routed, and reports/eco.txt says what still fails there.
 ECO_SCRIPTS = flow/eco.tcl flow/extraction.tcl flow/slack.tcl flow/corners.tcl flow/kit.tcl $(SDC_FILES)
-# The first repair and three more.
+# At most six rounds: the first repair and five more.
 ECO_ROUNDS = 6
 ECO_NUMBERS = $(wordlist 1,$(ECO_ROUNDS),1 2 3 4 5 6 7 8 9)
 SETTINGS_eco = ECO_ROUNDS=$(ECO_ROUNDS)
