@@ -76,6 +76,10 @@ rst_reg_n   clk_reg, clk_smp, clk_core  200 ns              a request still high
 The three releases are independent of each other, because every handshake end
 is cleared by both its own and the far domain's reset.
 
+clk_reg, from the SPI slave, may stop between register accesses, but must run
+while any reset pin is low, since a reset without it can repeat the last
+register access.
+
 rst_core_n is shared with the SDRAM controller. Every free-page push while the
 pin is low and for 4 clk_core cycles after it rises is lost, so the controller
 must hold free_valid low over that time and then push its free pages again. An

@@ -59,8 +59,10 @@ ADC port
 adc_valid qualifies all eight samples of the cycle in which it is high. Samples
 presented while the clk_smp domain is in reset, or while a channel is disabled
 or closed, are ignored by that channel. The trigger decision comes exactly seven
-clk_smp cycles after the crossing sample is presented, in every channel, and the
-event's timestamp is the counter value of the presentation cycle plus seven.
+clk_smp cycles after the crossing sample is presented, in every channel. The
+event's timestamp is the counter value in the cycle of the trigger decision,
+which is the count of the presentation cycle plus seven unless TIME_SET_HI loads
+the counter in between.
 The counter reads zero in the cycle after the second rising edge of clk_smp that
 follows the release of rst_smp_n.
 
@@ -80,14 +82,17 @@ header, and so on. A flushed page ends with filler words (32'hFFFF_FFFF). A
 reader parsing a page takes a word with tag 2'b10 in bits 31:30, where a header
 is due, as a header, and a filler word as the end of the page's data.
 
+Words leave in pairs, so the last word of an odd-length stream waits in the
+block until the next event or a flush.
+
 Free-page return
 ----------------
 
 free_valid pushes free_num into the 32-entry free list in every cycle in which
-it is high. The list is popped when the first word of a page arrives. A page
-waits while the list is empty, which stalls the merge. A push is dropped when
-the list holds 32 entries and no pop happens in the same cycle, and it then sets
-CORE_STATUS.overflow.
+it is high. The list is first in, first out, and is popped when the first word
+of a page arrives. A page waits while the list is empty, which stalls the merge.
+A push is dropped when the list holds 32 entries and no pop happens in the same
+cycle, and it then sets CORE_STATUS.overflow.
 
 The controller must hold free_valid low while rst_core_n is low and for 4
 clk_core cycles after it rises. Every push in that time is lost.
@@ -99,7 +104,9 @@ The master raises reg_req with reg_write, reg_addr and reg_wdata stable. The
 block raises reg_ack with reg_rdata valid, and reg_rdata is zero when the access
 is a write. The master then lowers reg_req, and the block lowers reg_ack. The
 block takes a new request only after reg_ack has fallen. While the clk_reg
-domain is in reset, reg_ack stays low and requests wait.
+domain is in reset, reg_ack stays low and requests wait. clk_reg may stop
+between accesses, but must run while any reset pin is low, since a reset without
+it can repeat the last register access.
 
 Addresses are word addresses. reg_addr[15:12] selects the domain.
 
@@ -126,7 +133,8 @@ writes to them are ignored.
 Registers
 ---------
 
-Access is RW (read and write), RO (writes ignored) or W1C (write one to clear).
+Access is RW (read and write), RO (writes ignored), W (write only, reads as
+zero) or W1C (write one to clear).
 Fields not listed read as zero.
 
 Register port (clk_reg)
@@ -151,18 +159,18 @@ Core (clk_core)
 address        register      bits    type   field
 =============  ============  ======  =====  ==========================================
 0x1000         CORE_CTRL     0       RW     drain: ignore horizons, send loaded heads
-                             1       W      flush: write 1 to pad the open page
+                             1       W      flush: write 1 to pad the page open once every granted event has passed; merged with a pending flush
 0x1001         CORE_STATUS   5:0     RO     free list level, 0 to 32
                              8       W1C    overflow: a free-page push was dropped
                              9       RO     page open
                              10      RO     flush pending
 0x1002         PAGES         31:0    RO     pages completed since core reset
-0x1003         EVENTS        31:0    RO     events sent since core reset
+0x1003         EVENTS        31:0    RO     events since core reset, counted when the last word enters the page writer (see Page port)
 0x1010 + n     READER_n      9:0     RO     read pointer of channel n
                              19:10   RO     commit pointer of the latest message
                              20      RO     head loaded
                              21      RO     no-limit applied
-                             22      RO     drained flag
+                             22      RO     drained flag: set once the reader has applied its first message after a reset with its read pointer at zero; cleared by a clk_smp or a clk_core reset
 =============  ============  ======  =====  ==========================================
 
 Sample (clk_smp)
@@ -174,7 +182,7 @@ Channel n's registers are at 0x2100 + 0x10 n.
 address             register      bits    type   field
 ==================  ============  ======  =====  =========================================
 0x2000              TIME_LO       31:0    RO     counter[31:0]; a read captures all 48 bits
-0x2001              TIME_HI       15:0    RO     counter[47:32] of the last TIME_LO read
+0x2001              TIME_HI       15:0    RO     counter[47:32] of the last TIME_LO read; zero until the first TIME_LO read after a clk_smp reset
 0x2002              TIME_SET_LO   31:0    RW     value for counter[31:0]
 0x2003              TIME_SET_HI   15:0    W      loads the counter with {data, TIME_SET_LO}
 0x2100 + 0x10 n     CTRL          0       RW     enable
@@ -187,14 +195,17 @@ address             register      bits    type   field
                                   12:8    RW     flat top m, with 2^(r+1) + m <= PRE_DEPTH
 0x2103 + 0x10 n     THRESHOLD     15:0    RW     signed Q1.15
 0x2104 + 0x10 n     HYSTERESIS    15:0    RW     unsigned Q1.15
-0x2105 + 0x10 n     HOLDOFF       15:0    RW     valid samples after a trigger
+0x2105 + 0x10 n     HOLDOFF       15:0    RW     h: valid samples c + 1 to c + h after a trigger's crossing sample c cannot trigger
 0x2106 + 0x10 n     SNIPPET       6:0     RW     pairs: L = 2 (pairs + 1) samples
                                   20:16   RW     pre: pre-trigger samples, 0 to PRE_DEPTH - 5
 0x2107 + 0x10 n     ENERGY        7:0     RW     delay in valid samples after the crossing
 0x2108 + 0x10 n     BASELINE      13:0    RW     subtracted from every sample
-0x2109 + 0x10 n     DROPPED       15:0    RO     events dropped since reset, saturating
-0x210A + 0x10 n     COMMITTED     15:0    RO     events committed since reset, wrapping
+0x2109 + 0x10 n     DROPPED       15:0    RO     events dropped since the clk_smp reset, saturating
+0x210A + 0x10 n     COMMITTED     15:0    RO     events committed since the clk_smp reset, wrapping
 ==================  ============  ======  =====  =========================================
+
+The STATUS bits are not one snapshot: at a trigger, armed falls one clk_smp
+cycle before busy rises.
 
 This revision has PRE_DEPTH = 8, so r is 1 or 2, m is at most 8 - 2k, and pre is
 at most 3.
@@ -202,12 +213,13 @@ at most 3.
 SHAPE, SNIPPET, ENERGY and BASELINE can be written only while the channel is
 disabled (STATUS.enabled = 0). A write to them while it is enabled is ignored,
 and so is a SHAPE or SNIPPET write whose values break the limits above. The
-access still completes normally. THRESHOLD, HYSTERESIS and HOLDOFF take effect
-on the next valid sample.
+access still completes normally. THRESHOLD, HYSTERESIS and HOLDOFF apply to
+every valid sample presented after reg_ack of the write rises; a sample already
+in the channel's pipeline can see either value.
 
 Reset values: CTRL.enable = 0, SHAPE r = 1 and m = 0, THRESHOLD = 16'h7FFF,
 HYSTERESIS = 0, HOLDOFF = 0, SNIPPET pairs = 31 (64 samples) and pre = 0, ENERGY
-= 0, BASELINE = 0, CORE_CTRL = 0.
+= 0, BASELINE = 0, TIME_SET_LO = 0, CORE_CTRL = 0.
 
 Requests that meet
 ------------------
@@ -223,13 +235,19 @@ page start with an empty list                    the stream waits, nothing is lo
 two register requests                            cannot meet, the port takes one at a time
 write to SHAPE, SNIPPET, ENERGY or BASELINE      ignored while enabled, the access completes
 while the channel runs
-write to THRESHOLD, HYSTERESIS, HOLDOFF while    takes effect on the next valid sample
+write to THRESHOLD, HYSTERESIS, HOLDOFF while    applies to valid samples presented after reg_ack rises
 the channel runs
-disable or enable during an event                takes effect after the event's header is written
+disable or enable during an event                takes effect after the event's header is written; only
+                                                 CTRL.enable at the event boundary counts, so an enable
+                                                 after a disable within one event changes and clears
+                                                 nothing
 access to a domain in reset                      rejected at once, zero data, sticky bit set
 access to a domain whose clock has stopped       rejected after 64 clk_reg cycles, bridge blocked until the
                                                  late answer; a timed-out write may take effect later
 TIME_SET_HI write during a snippet               the counter jumps, timestamps follow the new count
+TIME_SET_HI load backward, or 2^47 or more       not allowed: load the counter backward, or 2^47 or more
+ahead                                            ahead, only while every channel is disabled and its events
+                                                 have left the page port
 flush during an event                            applies after every granted event has passed
 trigger while the buffer lacks space             event dropped, counted into the next header
 ===============================================  ==========================================================

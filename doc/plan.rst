@@ -5,8 +5,8 @@ Luapula-EVB is the readout path of an eight-channel digitizer for germanium and
 scintillator spectroscopy. Each channel takes 14-bit ADC samples, shapes them
 with a trapezoidal filter, triggers on a threshold, and frames a snippet of
 samples with a header into its own two-port SRAM. A merge tree drains the
-buffered events in timestamp order, one 32-bit word per clk_core cycle, and a
-page writer packs them into 2 KB pages for the SDRAM controller.
+buffered events in timestamp order, up to one 32-bit word per clk_core cycle,
+and a page writer packs them into 2 KB pages for the SDRAM controller.
 
 The block is hardened flat in IHP SG13G2 as the level ``evb`` with top module
 ``evb``. This document is the specification. The ports, registers and the
@@ -101,10 +101,11 @@ rst_core_n is shared with the SDRAM controller, whose free-page accounting
 restarts with it. It abandons the open page and any event being sent, empties
 the free list, and resets every reader to an empty buffer. In clk_smp each
 writer, on the far reset, abandons the snippet it is framing, sets its pointers
-to zero and closes until its reader raises the drained flag again. The
-controller must hold free_valid low while rst_core_n is low and for 4 clk_core
-cycles after it rises (the guard time), because pushes before the core domain
-has left reset are lost.
+to zero and closes until its reader raises the drained flag again. It keeps a
+drop count not yet written into a header, which goes into the next header
+written. The controller must hold free_valid low while rst_core_n is low and
+for 4 clk_core cycles after it rises (the guard time), because pushes before the
+core domain has left reset are lost.
 
 rst_reg_n resets the register port and the clk_reg end of both register
 bridges, and, through the far resets, the clk_smp and clk_core ends. A register
@@ -162,10 +163,11 @@ in *Fixed point numbers in VHDL*, the post "Fixed point numbers – fractional
 notation", and the replies on implied decimal points in *Fixed point number
 hardware implementation*. The shift truncates toward minus infinity.
 
-Enabling a channel clears the window and the accumulator and masks triggers
-until PRE_DEPTH valid samples have refilled the window. A recursive trapezoid
-whose taps change under a pulse keeps a permanent offset, so SHAPE, SNIPPET,
-ENERGY and BASELINE can be written only while the channel is disabled, and
+Enabling a channel clears the window, the accumulator and the hold-off count,
+and masks triggers until PRE_DEPTH valid samples have refilled the window: the
+first PRE_DEPTH valid samples after an enable or a reopen cannot trigger. A
+recursive trapezoid whose taps change under a pulse keeps a permanent offset, so
+SHAPE, SNIPPET, ENERGY and BASELINE can be written only while the channel is disabled, and
 writes to them while it is enabled are ignored.
 
 Trigger
@@ -177,9 +179,11 @@ compare exact in 18 bits, since THRESHOLD - HYSTERESIS can reach -98,303)
 re-arms it. A crossing is a trigger when the hold-off
 count is zero, triggers are not masked, and the writer is idle. A trigger
 reloads the hold-off count with HOLDOFF, which then counts down on valid
-samples. A crossing during an event (from the trigger until the last sample of
-its snippet has been taken) sets the event's pileup flag. A crossing at any
-other time that is not a trigger is ignored.
+samples: the HOLDOFF valid samples after the trigger's crossing sample c (c + 1
+to c + HOLDOFF) cannot trigger, and c + HOLDOFF + 1 can. A crossing during an
+event (from the trigger until the last sample of its snippet has been taken)
+sets the event's pileup flag. A crossing at any
+other time that is not a trigger is ignored apart from disarming the channel.
 
 Triggers are also masked after an enable until the message that carries the
 channel's first finite horizon has been acknowledged by its reader (see the
@@ -191,8 +195,9 @@ Timestamp and energy
 One 48-bit counter in the west band counts clk_smp cycles. It reads zero in the
 cycle after the second rising edge of clk_smp that follows the release of
 rst_smp_n, and increments every cycle. TIME_SET_HI loads it. The timestamp of an
-event is the counter value in the cycle in which the crossing sample was on
-adc_data, plus seven. The energy is the accumulator value of the sample that
+event is the counter value in the cycle of the trigger decision, which is the
+count of the presentation cycle plus seven unless TIME_SET_HI loads the counter
+in between. The energy is the accumulator value of the sample that
 comes ENERGY.delay valid samples after the crossing sample (the crossing sample
 itself for zero), with the delay limited to the snippet length minus one. The
 energy sample may lie beyond the snippet's last sample, and it always reaches
@@ -358,7 +363,10 @@ moves to the next event after the last word. A channel can be granted its
 prefetched next head while its previous event still streams. Since the next
 decision is made while the current event streams, a 64-sample event of 35 words
 leaves every 35 to 38 cycles, the spare cycles being header reads when one
-channel sends several events in a row.
+channel sends several events in a row. An event takes at least about 10 cycles,
+because a grant mostly waits until the granted channel's next key has come back
+through the tree, so with every channel backlogged events of fewer than 11 words
+(16 samples) leave at less than one word a cycle.
 
 Header words are captured from the SRAM's read pins straight into the slots,
 so header loads use the read cycles that sample reads leave free. A slot is
@@ -389,8 +397,10 @@ be high in cycles n and n+1 and is low from cycle n+2, so at most two beats go
 into the controller's skid buffer.
 
 A flush (CORE_CTRL.flush) stops new grants, waits until every granted event has
-passed, and pads the open page to its end with filler words. If no page is open,
-a flush does nothing.
+passed, and pads the open page to its end with filler words. Whether a page is
+open is judged then, so events granted before the flush open a page that is
+padded; if no page is open then, a flush does nothing. A flush written while one
+is pending is merged with it.
 
 Register port
 -------------

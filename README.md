@@ -5,7 +5,7 @@ scintillator digitizer, hardened flat in IHP SG13G2 as the block `evb`. Each
 channel shapes 14-bit ADC samples with a trapezoidal filter, triggers on a
 threshold with hysteresis and hold-off, and frames snippets with a timestamp and
 an energy into its own two-port 512x32 SRAM. A merge tree drains the events in
-timestamp order, one word per clk_core cycle, into 2 KB pages for the SDRAM
+timestamp order, up to one word per clk_core cycle, into 2 KB pages for the SDRAM
 controller. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`.
 
