@@ -363,10 +363,10 @@ moves to the next event after the last word. A channel can be granted its
 prefetched next head while its previous event still streams. Since the next
 decision is made while the current event streams, a 64-sample event of 35 words
 leaves every 35 to 38 cycles, the spare cycles being header reads when one
-channel sends several events in a row. An event takes at least about 10 cycles,
-because a grant mostly waits until the granted channel's next key has come back
-through the tree, so with every channel backlogged events of fewer than 11 words
-(16 samples) leave at less than one word a cycle.
+channel sends several events in a row. An event of any length takes about 10
+cycles at least, because a grant mostly waits until the granted channel's next
+key has come back through the tree, so with every channel backlogged, events of
+fewer than 11 words (16 samples) leave at less than one word a cycle.
 
 Header words are captured from the SRAM's read pins straight into the slots,
 so header loads use the read cycles that sample reads leave free. A slot is
