@@ -15,9 +15,12 @@ set delay_cell sg13g2_dlygate4sd3_1
 # Round 0 is the routed database as the route stage left it, and only its checks run. Round 1
 # repairs it on its extracted wires and routes again, and each later round does the same on the
 # result of the round before, as long as that result still fails setup, hold or a slew or
-# capacitance limit in a mode at a corner, or has an open net. Each round routes the clock trunk
-# nets afresh (see NETS FOR THE ROUTER), which moves the clocks by a few tens of picoseconds, so a
-# round can leave a setup miss that the round before did not have.
+# capacitance limit in a mode at a corner, has an open net, or breaks an antenna rule. Each round
+# that repairs routes the clock trunk nets afresh (see NETS FOR THE ROUTER), which moves the clocks
+# by a few tens of picoseconds, so a round can leave a setup miss that the round before did not
+# have, and the new wires of those nets can break an antenna rule that the round's antenna passes
+# do not all mend. A round after one that left only antenna violations changes no cell: its route
+# step routes the nets that break a rule again and repairs them.
 proc database {round} {
   expr {$round == 0 ? "route" : "eco_round$round"}
 }
@@ -33,8 +36,22 @@ proc read_text {path} {
 proc round_runs {round} {
   if {$round <= 1} { return 1 }
   set previous [expr {$round - 1}]
-  return [regexp -line {^extracted (hold|setup) fails|^electrical violations remain|^open nets remain} \
+  return [regexp -line {^extracted (hold|setup) fails|^electrical violations remain|^open nets remain|^antenna violations remain} \
     [read_text $::build/reports/eco_round$previous.txt]]
+}
+
+# Antenna violations on a routed round's database: for round 0 from the record step's own check of
+# route.odb, for a later round from its route step's last check.
+proc round_antennas {round} {
+  if {$round == 0} {
+    set path $::build/reports/eco_round0_antennas.txt
+    set pattern {^(\d+) antenna violations on route.odb}
+  } else {
+    set path $::build/reports/eco_round${round}_route.txt
+    set pattern {(\d+) antenna violations left}
+  }
+  if {![regexp -line $pattern [read_text $path] -> count]} { error "no antenna count in $path" }
+  return $count
 }
 
 # The round's database exists only if this round routed, because make removes it first.
@@ -552,6 +569,7 @@ proc count_markers {path} {
 
 if {$step eq "route"} {
   if {$round == 0 || ![round_runs $round]} { exit }
+  set antennas_before [round_antennas [expr {$round - 1}]]
   set changed 0
   set reopened 0
   foreach repair_mode {func shift} {
@@ -560,7 +578,7 @@ if {$step eq "route"} {
     incr changed $count
     if {[regexp {(\d+) open in the round before} $text -> count]} { incr reopened $count }
   }
-  if {!$changed && !$reopened} {
+  if {!$changed && !$reopened && !$antennas_before} {
     puts "round $round changed no cell and found no open net, so nothing is routed"
     exit
   }
@@ -568,6 +586,33 @@ if {$step eq "route"} {
   read_db $build/eco_round${round}_shift.odb
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set drc $build/reports/eco_round${round}_drc
+  # With no cell changed and no net reopened, the repair step unrouted nothing. The nets with the
+  # clock_trunk rule are then unrouted here, as in every round, and so are the nets that break an
+  # antenna rule; the router routes them again from their guides, every other wire kept, and the
+  # passes below repair what still breaks a rule. On route.odb of this flow, a session that kept the
+  # rule nets' wires and routed two nets again stayed at about 1,340 router markers.
+  if {!$changed && !$reopened} {
+    set listed $build/reports/eco_round${round}_antennas_0.txt
+    set count [check_antennas -report_file $listed]
+    set block [ord::get_db_block]
+    set names {}
+    foreach {- name} [regexp -all -inline -line {^Net: (\S+)} [read_text $listed]] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "antenna net $name of $listed is not in eco_round${round}_shift.odb" }
+      lappend names $name
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    if {[llength $names] != $count || !$count} {
+      error "check_antennas counts $count nets on eco_round${round}_shift.odb and its report lists [llength $names]"
+    }
+    set rule_nets 0
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] eq "NULL" || [$net isSpecial]} continue
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      incr rule_nets
+    }
+    puts "antenna repair alone: $count nets that break a rule and $rule_nets nets with the clock_trunk rule unrouted"
+  }
   detailed_route -output_drc ${drc}_1.rpt -verbose 1
   set passes 1
   for {set pass 2} {$pass <= 4} {incr pass} {
@@ -582,6 +627,7 @@ if {$step eq "route"} {
   save_stage eco_round$round
   set report [open $build/reports/eco_round${round}_route.txt w]
   puts $report "$passes detailed route passes, [count_markers ${drc}_$passes.rpt] DRC markers after the last, $antennas antenna violations left"
+  puts $report "cells changed $changed, nets open in the round before $reopened, antenna violations in the round before $antennas_before"
   puts $report [runtime]
   close $report
   exit
@@ -725,7 +771,7 @@ if {$step eq "record"} {
   if {![round_runs $round]} {
     set text [read_text $build/reports/eco_round$previous.txt]
     if {[regexp -line {^extracted hold met} $text]} {
-      lappend lines "round $round not run: round $previous met setup, hold and the slew and capacitance limits on its extracted wires, with no open net"
+      lappend lines "round $round not run: round $previous met setup, hold and the slew and capacitance limits on its extracted wires, with no open net and no antenna violation"
     } elseif {[regexp -line {not run} $text]} {
       lappend lines "round $round not run: round $previous was not run"
     } else {
@@ -735,6 +781,12 @@ if {$step eq "record"} {
     set seconds 0
     if {$round == 0} {
       lappend lines "round 0: route.odb as the route stage left it"
+      # The route stage's antenna passes can leave violations, which only a later round repairs.
+      read_db $build/route.odb
+      set count [check_antennas -report_file $build/reports/eco_round0_antennas_check.txt]
+      set out [open $build/reports/eco_round0_antennas.txt w]
+      puts $out "$count antenna violations on route.odb"
+      close $out
     } else {
       lappend lines "round $round: repair of [database $previous].odb on its extracted wires"
       foreach repair_mode {func shift} {
@@ -789,6 +841,10 @@ if {$step eq "record"} {
       if {$open} {
         lappend lines "open nets remain: $open in a check"
       }
+      set antennas [round_antennas $round]
+      if {$antennas} {
+        lappend lines "antenna violations remain: $antennas nets on the routed wires"
+      }
       lappend lines "database [database $round].odb [lindex [exec sha256sum $build/[database $round].odb] 0]"
     }
   }
@@ -835,9 +891,14 @@ if {$step eq "finish"} {
   if {$open} {
     lappend lines "eco.odb is open: $open nets of [database $last].odb miss a pin in its extraction"
   }
+  set antennas [round_antennas $last]
+  if {$antennas} {
+    lappend lines "eco.odb breaks an antenna rule: $antennas nets of [database $last].odb on its routed wires"
+  }
   set out [open $build/reports/eco.txt w]
   puts $out [join $lines \n]
   close $out
   if {$open} { error "$open nets of [database $last].odb are open in its extraction (reports/eco.txt)" }
+  if {$antennas} { error "$antennas nets of [database $last].odb break an antenna rule (reports/eco.txt)" }
   exit
 }

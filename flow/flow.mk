@@ -152,8 +152,9 @@ route: $(BUILD)/route.odb
 # Rounds of repair on extracted wires. Round 0 extracts and times the routed database. Round 1
 # repairs what fails there, func mode first, then shift, and routes the nets that the repairs opened.
 # Each later round does the same on the result of the round before while its extracted wires still
-# fail setup, hold or a slew or capacitance limit, or a net is open, and is recorded as not run once
-# nothing fails. eco.odb is the last round that routed, and reports/eco.txt says what still fails there.
+# fail setup, hold or a slew or capacitance limit, a net is open or a net breaks an antenna rule, and is
+# recorded as not run once nothing fails. eco.odb is the last round that routed, and reports/eco.txt
+# says what still fails there; the stage fails if a net of eco.odb is open or breaks an antenna rule.
 ECO_SCRIPTS = flow/eco.tcl flow/extraction.tcl flow/slack.tcl flow/corners.tcl flow/kit.tcl $(SDC_FILES)
 # At most six rounds: the first repair and five more.
 ECO_ROUNDS = 6

@@ -141,7 +141,7 @@ rebuilt when the content of its inputs changes.
 | `make cts` | clock trunks, H-tree and local trees, branch balance, SRAM clock taps and input delay cells, setup and hold repair in both modes, the clock gate before routing |
 | `make global-route` | SRAM diodes, clock trunk rules, global route, antenna repair, detour count |
 | `make route` | detailed route and antenna repair |
-| `make eco` | rounds of repair on extracted wires in both modes and the router on what changed, while setup, hold, slew or capacitance fails or a net is open, six rounds at most; fails on a net open in the extraction |
+| `make eco` | rounds of repair on extracted wires in both modes and the router on what changed, while setup, hold, slew or capacitance fails, a net is open or a net breaks an antenna rule, six rounds at most; fails on a net open in the extraction or a net that breaks an antenna rule |
 | `make final` | fill, netlist, DEF and GDS |
 | `make views` | GDS, LEF, netlist, SPEF at slow, typical and fast, Liberty per mode and corner, SDC; read back, and the models' port timing against the block's |
 | `make signoff` | all of the above, the sign-off command, and the checks below on the final layout |
