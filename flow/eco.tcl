@@ -589,8 +589,8 @@ if {$step eq "route"} {
   # With no cell changed and no net reopened, the repair step unrouted nothing. The nets with the
   # clock_trunk rule are then unrouted here, as in every round, and so are the nets that break an
   # antenna rule; the router routes them again from their guides, every other wire kept, and the
-  # passes below repair what still breaks a rule. On route.odb of this flow, a session that kept the
-  # rule nets' wires and routed two nets again stayed at about 1,340 router markers.
+  # passes below repair what still breaks a rule. On route.odb of this flow, with the rule nets' wires
+  # kept, the router began at about 1,340 markers, and at 1,311 after three iterations.
   if {!$changed && !$reopened} {
     set listed $build/reports/eco_round${round}_antennas_0.txt
     set count [check_antennas -report_file $listed]
