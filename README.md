@@ -50,7 +50,7 @@ figures), `runs/r09_signoff.txt` (sign-off runs) and the worst paths `runs/r09_w
 | hold, func and shift | no violation at slow, typical and fast | met, worst +0.031 ns at fast, in both modes | signoff slack, r09 |
 | insertion delay | at most 2.7 ns | 2.443 ns clk_smp, 2.496 ns clk_core, 1.405 ns clk_reg in func, up to 2.581 ns in shift; met. After the tree, on the corrected estimate, 2.509 and 2.558 ns against the 2.45 ns gate: missed | make clock-final, r09; clock_report.py --stage cts on r09's cts.odb at 8a47a62 |
 | skew within a functional domain | at most 0.6 ns | 0.493 ns clk_smp, 0.478 ns clk_core at slow (registers alone 0.307 and 0.278 ns), 0.197 ns at fast; met. After the tree, on the corrected estimate, 0.464 and 0.490 ns against the 0.45 ns gate: missed | make clock-final, r09; clock_report.py --stage cts on r09's cts.odb at 8a47a62 |
-| clock power (the project's goal for release 1.1) | at most 25.0 mW on the workload | 28.89 mW of 63.2 mW (floor of the sinks' own pins and the gates 3.68 mW); release 1.1's tree reads 17.4 mW at the tree step (r10d), not yet built to sign-off | signoff power and make clock-power, r09; make tree-power, r10d at 7eff0dc |
+| clock power (the project's goal for release 1.1) | at most 25.0 mW on the workload | 28.89 mW of 63.2 mW (floor of the sinks' own pins and the gates 3.68 mW): missed by release 1.0; main's flow: 16.81 mW of 50.90 mW, met (below) | signoff power and make clock-power, r09; signoff power and goals, r11 at af4fabf |
 | clock-pin slew, port-register skew | 150 ps at typical; 300 ps of the mean | met | signoff clocks, r09 |
 | port budgets | the specification's | met in both modes | signoff sdc, constrained, r09 |
 | electrical | Liberty and SDC limits | met at every corner | signoff electrical, r09 |
@@ -73,17 +73,42 @@ figures), `runs/r09_signoff.txt` (sign-off runs) and the worst paths `runs/r09_w
 | equivalence, RTL, structure, crossings, antenna, power, parasitics | the sign-off tool's bars | pass; 63.2 mW on the workload (r08g 59.6 mW: the balanced tree's clock power is 28.9 against 25.2 mW) | signoff, r09 |
 | hand-off views | GDS, LEF, netlist, SPEF and Liberty at slow, typical and fast, SDC, read back | built and read back; the models' arcs agree with the block's timing within 7 ps at 384 sampled values | make views, r09 |
 
+## Main's flow: run r11
+
+`make signoff` at main builds release 1.1's flow, not release 1.0's. Run r11
+(`runs/r11_antenna_eco.rst`, sign-off excerpts in `runs/r11_signoff.txt`) is
+`make final views timing-final` at 8 threads from an empty build folder,
+synthesis to detailed routing at c78daef and the ECO onward at af4fabf. Its
+ECO met timing in round 1 and left one net over an antenna rule, which round 2
+repaired. On its final layout, at the slow corner unless stated:
+
+| item | r11 | source |
+|---|---|---|
+| setup | +0.124 ns (func, slow); shift +1.056 ns | signoff slack |
+| hold | +0.030 ns at fast (shift), +0.031 ns at fast (func) | signoff slack |
+| insertion and skew after the tree | 2.408 / 2.303 ns, skew 0.407 / 0.379 ns (clk_smp / clk_core): the 2.45 and 0.45 ns gate met | clock_report.py --stage cts |
+| power on the workload | 50.90 mW, of it clock 16.81 mW (goal 25.0 mW met) | signoff power, goals |
+| cell area | 1.403 mm2 | signoff placement |
+| antenna | no violation | signoff antenna |
+| sign-off checks | size, antenna, placement, bench, slack, power, routing, exceptions, lock, design, structure, equiv, crossings, grid, parasitics, electrical, corners, coverage, macros, constrained, clocks, sdc, rtl, ir, gatesim, mutants, lvs: pass; goals pass (4 of 4) once the clock power row is off `signoff/pending` | `signoff run --only` runs, `runs/r11_signoff.txt` |
+| not run on r11 | drc (with the kit's extra rules, 8,655 s on r09), `--release` | |
+| project checks | hold-report (hold buffers 0.619% in func, 0.765% in shift), utilization (51.69%, band 51 to 55%), check-topmetal2, clock-final (skew 0.471 / 0.396 ns, insertion 2.367 / 2.242 ns at slow, func), scan-flush, fourstate-netlist, check-floorplan-final: pass | the checks at the end of `make signoff`, run by hand on r11 |
+
+The record `runs/signoff.csv` holds r11's figures.
+
 ## Open items
 
-- Release 1.1 is in progress: its tree (run r10d, `runs/r10_clock_tree.rst`)
-  meets the gate before routing on the corrected estimate (2.408 and 2.303 ns,
-  skew 0.407 and 0.379 ns) and reads 17.4 mW of clock power at the tree step
-  against r09's 28.7 mW on the same estimate. A pilot of its flow (7eff0dc)
-  routed it with no overflow and no router marker, and the ECO's first check
-  on the extracted wires read func setup -0.304 ns at 4 endpoints and hold
-  -0.025 ns at 5 (fast), where r09 read -0.129 and -0.063 ns. The ECO, the
-  final layout and sign-off of release 1.1 have not run, so
-  `signoff/pending` keeps the clock power goal and the clock-cts row.
+- main's flow is release 1.1's, which is not released. Its build r11 (above)
+  has not had the DRC with the kit's extra rules that `make signoff` runs, nor
+  a `signoff run --release`, and no `make signoff` of main has run in one
+  clean build folder: r11's ECO went on from round 2 after a change of
+  `flow/eco.tcl` (`runs/r11_antenna_eco.rst`).
+- 257 of the 342 nets with the clock_trunk rule are the gated root nets
+  (clk_gated_N_root_net), which take the rule by the name pattern of the
+  trunks, roots and H-tree. Of the nets over an antenna rule after each
+  antenna check of r11 they are 15 of 61, 1 of 7 and 1 of 2 in the route
+  stage, 10 of 32, 2 of 3 and 1 of 1 in ECO round 1, and all in round 2; every
+  ECO round that repairs routes all 342 again (`runs/r11_antenna_eco.rst`).
 - The clock tree's gate before routing (2.45 ns insertion, 0.45 ns skew) is
   missed by r09's tree (`signoff/pending`, clock-cts). The tree step's
   estimate read the insertion about 0.4 ns later than the final layout because
@@ -105,8 +130,9 @@ figures), `runs/r09_signoff.txt` (sign-off runs) and the worst paths `runs/r09_w
   than the timer's tolerance, because the timer's list leaves them out and the
   ECO added only the worst; r09's rounds 2 to 5 each buffered one or two SRAM
   read outputs at 64 fF. The ECO now takes every pin that a report without the
-  tolerance marks as violated (all five on r09's round 2 database), which no
-  ECO run has used yet.
+  tolerance marks as violated (all five on r09's round 2 database); r11's
+  round 1 took the five pins that repair_design left over a limit in func, and
+  its check found no electrical violation.
 - In r09 a `make utilization` started by hand reran the ECO's last step, and a
   clean-checkout `make signoff` can rerun it under its first check. The step
   dated `eco.odb` in whole seconds, which could put it a fraction of a second
@@ -167,9 +193,10 @@ The test command, which CI runs, is:
 
     make ci
 
-In a clean clone of commit 7eff0dc, `.ci/run` (installs, then `make ci` at 8
-threads) passed in 29 minutes, beside a pilot route at 8 threads; later commits
-change documents, records and the pending list only. CI adds the
+In a clean clone of commit af4fabf, `.ci/run` (installs, then `make ci` at 8
+threads) passed in 1,494 s, beside r11's ECO at 8 threads; later commits
+change documents, records, the pending list and one comment of `flow/eco.tcl`,
+a stage that CI does not run. CI adds the
 scan flush of the placed netlist and the bad cases of the netlist, hold,
 utilization, TopMetal2, clock and view-agreement checks to the function checks
 and the flow through detailed placement.
