@@ -100,12 +100,16 @@ Figures: setup +0.124 ns (func, slow), hold +0.030 ns (shift, fast) and
 equal the figures of the failed ``make signoff`` of c78daef (1.4033e+06 um2,
 50.904 mW, 25,736).
 
-Not run on r11: drc, which in ``make signoff`` runs the kit's extra rules
-(8,655 s on r09), and ``signoff run --release``. ``--release`` refuses
-``--only``.
+``make signoff THREADS=8`` then ran at 59981aa on the same build folder. make
+redid the views alone (their rule goes by file dates, and the checkout was
+new); the stages before them were up to date by their inputs' content. Its
+sign-off run gave SIGNOFF PASS: 30 checks passed, frozen, rebuilt, levels and
+faults not applicable; drc passed 3 of 3 items with the kit's extra rules
+(8,640 s; the SRAM macros are black boxes, density not checked), record 18 of
+18 and goals 4 of 4. Not run on r11: ``signoff run --release``.
 
-The checks at the end of ``make signoff`` ran by hand on the same build folder
-(``HOLD_PARASITICS=extracted``), and each passed: hold-report (hold buffers
+The checks at the end of that ``make signoff`` (``HOLD_PARASITICS=extracted``)
+each passed, with the same figures as by hand before it: hold-report (hold buffers
 0.619% of the cell area in func, 0.765% in shift), utilization (51.69%, with
 the band 51 to 55%), check-topmetal2, clock-final (skew 0.471 and 0.396 ns,
 insertion 2.367 and 2.242 ns for clk_smp and clk_core at slow, func; limits

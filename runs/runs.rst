@@ -173,10 +173,10 @@ standard-cell area; utilization counts cells and macros over the core.
      - 1.401, 51.7% after routing; tree as r10d
    * - r11
      - 8737e76, empty build folder: synthesis to detailed route at c78daef, ECO onward at af4fabf (``/var/cache/evb-build``)
-     - ``make final views timing-final``: ECO in 2 rounds (the second for antennas alone), fill, GDS, views; sign-off runs without drc; project checks (``runs/r11_antenna_eco.rst``)
+     - ``make final views timing-final``: ECO in 2 rounds (the second for antennas alone), fill, GDS, views; then ``make signoff`` at 59981aa: SIGNOFF PASS, drc with the kit's extra rules, project checks pass (``runs/r11_antenna_eco.rst``)
      - +0.124 / +1.056 shift (extracted, ECO round 2; signoff slack +0.124)
      - 0
      - +0.030 (fast, shift, ECO round 2; signoff +0.030)
      - 0 (0 of 1,429 long nets detoured)
-     - 0 router markers; sign-off antenna passes; LVS passes; DRC not run
+     - 0 router markers; sign-off antenna passes; LVS passes; DRC passes (8,640 s)
      - 1.403 (signoff); insertion 2.408 / 2.303 ns, skew 0.407 / 0.379 ns at the tree step (gate passed); 50.90 mW on the workload, clock 16.81 mW

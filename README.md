@@ -80,7 +80,12 @@ figures), `runs/r09_signoff.txt` (sign-off runs) and the worst paths `runs/r09_w
 `make final views timing-final` at 8 threads from an empty build folder,
 synthesis to detailed routing at c78daef and the ECO onward at af4fabf. Its
 ECO met timing in round 1 and left one net over an antenna rule, which round 2
-repaired. On its final layout, at the slow corner unless stated:
+repaired. **`make signoff` at 59981aa on r11's build folder: SIGNOFF PASS**
+(30 checks passed; frozen, rebuilt, levels and faults not applicable), DRC
+with the kit's extra rules included (8,640 s), and every project check at its
+end passed. make redid only the views in that run, whose rule goes by file
+dates and the checkout was new; every stage before them was up to date by its
+inputs' content. On its final layout, at the slow corner unless stated:
 
 | item | r11 | source |
 |---|---|---|
@@ -90,19 +95,20 @@ repaired. On its final layout, at the slow corner unless stated:
 | power on the workload | 50.90 mW, of it clock 16.81 mW (goal 25.0 mW met) | signoff power, goals |
 | cell area | 1.403 mm2 | signoff placement |
 | antenna | no violation | signoff antenna |
-| sign-off checks | size, antenna, placement, bench, slack, power, routing, exceptions, lock, design, structure, equiv, crossings, grid, parasitics, electrical, corners, coverage, macros, constrained, clocks, sdc, rtl, ir, gatesim, mutants, lvs: pass; goals pass (4 of 4) once the clock power row is off `signoff/pending` | `signoff run --only` runs, `runs/r11_signoff.txt` |
-| not run on r11 | drc (with the kit's extra rules, 8,655 s on r09), `--release` | |
-| project checks | hold-report (hold buffers 0.619% in func, 0.765% in shift), utilization (51.69%, band 51 to 55%), check-topmetal2, clock-final (skew 0.471 / 0.396 ns, insertion 2.367 / 2.242 ns at slow, func), scan-flush, fourstate-netlist, check-floorplan-final: pass | the checks at the end of `make signoff`, run by hand on r11 |
+| sign-off | SIGNOFF PASS, 30 passed: every check that the configuration applies, record (18 of 18) and goals (4 of 4) included | `make signoff` at 59981aa, `runs/r11_signoff.txt` |
+| DRC and LVS | DRC 3 of 3 items with the kit's extra rules (8,640 s); the SRAM macros are black boxes and density was not checked. LVS 10 of 10 | signoff drc, lvs in `make signoff` |
+| not run on r11 | `signoff run --release` | |
+| project checks | hold-report (hold buffers 0.619% in func, 0.765% in shift), utilization (51.69%, band 51 to 55%), check-topmetal2, clock-final (skew 0.471 / 0.396 ns, insertion 2.367 / 2.242 ns at slow, func), scan-flush, fourstate-netlist, check-floorplan-final: pass | the checks at the end of `make signoff` at 59981aa |
 
 The record `runs/signoff.csv` holds r11's figures.
 
 ## Open items
 
 - main's flow is release 1.1's, which is not released. Its build r11 (above)
-  has not had the DRC with the kit's extra rules that `make signoff` runs, nor
-  a `signoff run --release`, and no `make signoff` of main has run in one
-  clean build folder: r11's ECO went on from round 2 after a change of
-  `flow/eco.tcl` (`runs/r11_antenna_eco.rst`).
+  has not had a `signoff run --release`, and no `make signoff` of main has run
+  from start to end in one clean build folder: r11's ECO went on from round 2
+  after a change of `flow/eco.tcl` (`runs/r11_antenna_eco.rst`), and its
+  `make signoff` ran on that folder.
 - 257 of the 342 nets with the clock_trunk rule are the gated root nets
   (clk_gated_N_root_net), which take the rule by the name pattern of the
   trunks, roots and H-tree. Of the nets over an antenna rule after each
